@@ -325,7 +325,8 @@ completion is on hold at a time, and none is held twice.
 ``wlk_cpl_ready[1]`` is low in a cycle when either of these holds, and high
 otherwise outside reset:
 
-- in the cycle before, both ``wlk_cpl_valid`` bits were high with conflicting
+- in the cycle before, completions transferred on both ports (both
+  ``wlk_cpl_valid`` bits and ``wlk_cpl_ready[1]`` high) with conflicting
   groups,
 - the cycle begins at edge E1+1 of a completion that is held.
 
