@@ -89,9 +89,10 @@ each case.
        the block near 62,000 cells at ``WINDOW_DEPTH`` 4, and the tie cells
        of 1,536 write-mask pins.
      - high
-     - Ready queues cut to 8 entries, one tie cell per macro, and
-       ``WINDOW_DEPTH`` set on the measured count.
-     - first synthesis cell count
+     - Ready queues cut to 8 entries and one tie cell per macro. The count
+       was measured at ``WINDOW_DEPTH`` 4 and 2, ``WINDOW_DEPTH`` was set to
+       2, and the planned size was corrected to the synthesized count.
+     - runs r01 and r02
    * - R10
      - ``clk_axi`` comes from the top's divider and lags ``clk`` at the pins,
        so crossings closed against zero offset miss hold at the top.
@@ -134,8 +135,8 @@ each case.
        or a drained member took that port in the same cycle, the RETRY had no
        place to wait and was lost with its slot.
      - high
-     - A retry stack linked through the RETRY's own slot, drained like a
-       closed group.
+     - A retry stack linked through the RETRY's own slot. The drain takes
+       the whole stack in one step and drains it like a closed group.
      - ``+test=retry``
    * - S3
      - The initial credits were granted as soon as the block left reset. A

@@ -299,10 +299,12 @@ Walker requests and credits
 A walker request is on ``wlk_req_valid`` and ``wlk_req_data`` for one cycle
 per walk. The block sends on port p only while it holds a credit for port p,
 and each walker request spends one. It gains a credit at each edge at which it
-samples ``wlk_req_credit[p]`` high. The walker pool sends credits only while
-``wlk_cpl_ready[0]`` is high, and after a core reset the block holds no walker
-credit. Up to two walks are issued a cycle, from different banks, and which
-port a group uses is free.
+samples ``wlk_req_credit[p]`` high. The walker pool may have at most 255
+credits of one port out, that is sent to the block and not yet spent by a
+walker request, which is the limit of the block's counter. The walker pool
+sends credits only while ``wlk_cpl_ready[0]`` is high, and after a core reset
+the block holds no walker credit. Up to two walks are issued a cycle, from
+different banks, and which port a group uses is free.
 
 The walker pool returns exactly one completion for each walk, with the group
 ID unchanged. Walks may complete in any order and on either port.

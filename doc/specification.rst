@@ -5,8 +5,9 @@ The page-walk request scheduler (``pws``) collects the page-table walk
 requests of eight L2 TLB slices, gathers the requests that need the same leaf
 page-table line into one group, issues one walk per group to the walker pool
 and returns the result of the walk to every member of the group. It is a flat
-ASAP7 block of about 49,000 standard cells and 24 SRAM macros, clocked at 900
-MHz. The chip carries two copies, one in each die half.
+ASAP7 block of standard cells and 24 SRAM macros, clocked at 900 MHz, and its
+size is given in section Sizes and margins. The chip carries two copies, one
+in each die half.
 
 A request is hashed on its context and leaf line to one of eight banks. Each
 bank holds a two-way grouping table keyed by line and a walk queue in which
@@ -80,7 +81,7 @@ given in the interface specification.
      - wrapper of ``ICGx1_ASAP7_75t_L``
 
 The sizing parameter ``WINDOW_DEPTH`` is the number of window entries per
-bank, and its value is chosen in section Sizes and margins.
+bank, and its value is set in section Sizes and margins.
 
 Request path
 ------------
@@ -203,8 +204,9 @@ completion are named after the edge E1 at which it is transferred.
 The walker interface delivers at most one completion to a bank and one to a
 head slice in a cycle. A completion that conflicts with another is held for
 one cycle, and its steps from E2 on move one cycle later. ``wlk_cpl_ready[1]``
-is lowered so that no completion is held twice (interface specification,
-section Walker completions). The first-member register is separate from the
+is lowered after a conflict so that no completion is held twice and none is
+more than one cycle late, by the rule given in the interface specification,
+section Walker completions. The first-member register is separate from the
 drain and has priority at the crossbar. A member that waits for its port
 cannot hold up a first member.
 
@@ -224,8 +226,9 @@ lands after E7 finds the line free and starts a new group. The outcome for a
 request captured in each cycle around a close is tabulated in the interface
 specification, section Requests around a close.
 
-A one-member group returns its bank's closed-group credit at the close.
-Otherwise the close queues ``{tail, count - 1, status}`` for the drain.
+A group of more than one member is queued for the drain as
+``{tail, count - 1, status}``. A one-member group is not queued, because its
+only member went out as the first member.
 
 Issue path
 ----------
@@ -252,9 +255,9 @@ Each bank presents one registered candidate, its window entry with the highest
 key, the older entry on a tie. A bank without a closed-group credit presents
 none. The selector grants up to two banks a cycle, the two highest keys with
 ties broken by a rotating bank order, each on a walker port for which it holds
-a walker credit. It keeps one credit counter per walker port, which counts up
-for each credit pulse from the walker pool and down for each grant. The
-selector masks a bank for one cycle after granting it, because the bank's
+a walker credit. It keeps an 8-bit credit counter per walker port, which
+counts up for each credit pulse from the walker pool and down for each grant.
+The selector masks a bank for one cycle after granting it, because the bank's
 candidate at that time is stale.
 
 .. list-table::
@@ -276,25 +279,42 @@ Drain
 -----
 
 Each bank keeps a closed-group queue of 16 entries, each holding ``{tail[6:0],
-remaining[7:0], status[1:0]}``. A closed-group credit counter starts at 16
-after reset. One credit is taken when a group is issued and returned when that
-group has finished draining, or at its close when it has a single member. A
-group is issued only against a credit, which guarantees a free entry at its
-close. A group that is waiting for a credit stays in the ready queue and can
-still be joined.
+remaining[7:0], status[1:0]}``, and a closed-group credit counter that starts
+at the queue size after reset. A credit is taken when a group is issued (S2).
+It is returned at the close when the group has a single member, and otherwise
+at the edge at which the drain launches the walk-queue read of the group's last
+member. A group is issued only against a credit, which guarantees a free entry
+at its close. A group that is waiting for a credit stays in the ready queue and
+can still be joined.
 
 A RETRY request waits on its bank's retry stack, which is linked through the
-``prev`` fields of the walk queue. The top and the depth of the stack are kept
-in flip-flops. A RETRY thus needs no storage beyond its own slot, which its
-partition credit reserved at capture, and it can wait for as long as its
-completion port is taken.
+``prev`` fields of the walk queue. At C4 the RETRY's slot is written with
+``prev`` naming the top of the stack and becomes the new top. The top and an
+8-bit count are kept in flip-flops. A RETRY thus needs no storage beyond its
+own slot, which its partition credit reserved at capture, and it can wait for
+as long as its completion port is taken.
 
-The drain reads one member a cycle from the walk queue into a two-entry drain
-buffer whenever the first-member read leaves the read port free. A closed
-group is drained from its tail back along ``prev``, exactly ``remaining``
-members, since the head went out as the first member. The closed-group queue
-and the retry stack take turns when both have members waiting. The order of
-the members after the first is free.
+The drain has two chains, one for the closed group at the front of the queue
+and one for a batch of RETRY requests. It reads one member a cycle from the
+walk queue into a two-entry drain buffer, whenever the first-member read
+leaves the read port free and the buffer has room. The two chains take turns
+when both have members waiting. Each chain follows ``prev`` from the slot it
+started at, and the next address comes straight from the read data, so reads
+of one chain can follow each other in consecutive cycles.
+
+- A closed group is drained from its tail, exactly ``remaining`` members,
+  since the head went out as the first member.
+- The retry chain takes the whole retry stack in one step. At an edge at which
+  the retry chain is idle, or launches the read of the last member of its
+  batch, and the stack is not empty, the top and the count are copied into the
+  chain and the stack becomes empty. The batch is drained from that top,
+  exactly count members, each with status RETRY. RETRY requests that land
+  later start a fresh stack.
+- A RETRY that lands at the edge at which the stack is taken is not part of the
+  batch. It becomes the only member of the new stack, with a count of 1, and
+  its ``prev``, which names the top of the batch, is never followed.
+
+The order of the members after the first is free.
 
 The completion crossbar gives each first member its slice port, since the
 walker interface delivers first members to distinct slices. It then matches
@@ -359,29 +379,46 @@ tag. The functions are ``hash_bank`` and ``hash_set`` of ``pws_pkg``.
 Protocol decisions
 ------------------
 
-The grouping protocol rests on five decisions, which the two Murphi models of
-the protocol (``make model``) check. One models the messages between slices,
-banks and walker, and the other models the bank pipeline cycle by cycle with
-its tables, forwarding and the close. They check slot ownership, that every
-request completes exactly once with its own group's status, that the first
-requester completes first, and freedom from deadlock.
+Two Murphi models check the grouping protocol of one bank (``make model``).
+One models the messages between slices, bank and walker pool, and the other
+models the bank pipeline edge by edge with its tables, forwarding and the
+close. They check slot ownership, that every request completes exactly once
+with its own group's status, that the first requester completes first, the
+conservation of credits, and freedom from deadlock. Their sizes, results,
+counterexamples and what they leave out are given in Grouping protocol models.
+The protocol rests on the following decisions, which the models check.
 
 - Forwarding is keyed on the set, because a macro read at the edge of a write
   to the same word is undefined, and keying on the line lets a request to
   another line of the set take a stale or occupied way.
+- Only the way written at an edge reads undefined at that edge. The other way
+  of the set is read normally, and forwarding replaces the written way only.
+- The valid bits are sampled with the macro read and forwarded with the word,
+  so a way's valid bit and entry always come from the same edge.
+- A request's slot can be any free slot of its slice's partition, and a new
+  group can take either free way, because nothing depends on the choice before
+  the outcome is decided at C4.
 - The close runs through the request pipeline in a slot that the allocator
-  keeps free. The same forwarding orders it against requests, and it cannot
-  miss a member that joined one cycle ahead.
-- The closed-group credit is taken at issue, not at the close. A walk can then
-  only complete into a bank that has room to keep the closed group until the
-  drain reaches it.
+  keeps free. The same forwarding orders it against requests, so it cannot
+  miss a member that joined one cycle ahead. A request captured at or before
+  E2 joins the closing group, none is captured at E3, and one captured at or
+  after E4 starts a new group (interface specification, section Requests
+  around a close).
+- The head slot is freed at E4, three cycles before the close, so the second
+  member's ``prev`` names a slot that may already be reused. The drain takes
+  exactly ``count - 1`` members from the tail and never follows the last
+  member's ``prev``.
+- The ready credit is taken at capture and returned at C4 for a join or a
+  RETRY, and at issue for a new group.
+- The closed-group credit is taken at issue, not at the close, and returned as
+  given in section Drain. A walk can then only complete into a bank that has
+  room to keep the closed group until the drain reaches it.
 - RETRY requests wait on a retry stack in their own slots and do not need a
   free completion port at C4.
-- The initial credit grant falls at fixed edges after reset, and every slice
-  must count credits from the first of them (section Resets).
-
-The models' own findings, their counterexamples and what each model leaves out
-are listed in the model documentation.
+- The in-walk check protects only slots that are not in a walk, because a
+  stale completion for a slot that heads a new group cannot be told apart from
+  that group's own. The walker pool must therefore drop its walks with
+  ``rst_n``.
 
 Clocks and modes
 ----------------
@@ -422,7 +459,8 @@ Resets
 Both resets are synchronous and active low, and each flip-flop has a
 synchronous reset or none. Below, F is the first ``clk`` edge that samples
 ``rst_n`` low and R the first that samples it high again. G and H are the same
-edges of ``axi_rst_n`` on ``clk_axi``.
+edges of ``axi_rst_n`` on ``clk_axi``, and G+1 is the next ``clk_axi`` edge. A
+``clk_axi`` edge named after F or R is the one that falls on that ``clk`` edge.
 
 Core reset
 ~~~~~~~~~~
@@ -438,9 +476,16 @@ reset at the edges from F+3 to R+2 and runs from R+3.
 A core reset alone discards every request in the block and clears the
 counters. The configuration registers keep their values. The TLB slices and
 the walker pool are reset with ``rst_n`` and drop all outstanding requests and
-walks. The AXI slave holds ``awready``, ``wready`` and ``arready`` low at each
-``clk_axi`` edge at which it samples the core reset asserted, which is from
-F+3 to R+2.
+walks.
+
+The AXI slave takes the core reset from the entry register and the first
+pipeline register, one and two stages ahead of the core. It samples them
+asserted at the ``clk_axi`` edges from F+1 to R+1 and loads ``awready``,
+``wready`` and ``arready`` low at each, so the readies are low at every
+``clk_axi`` edge from F+3 to R+3, and no transfer is accepted while the core
+logic is in reset. The earlier stages are used because a ready register loaded
+at the first edge of the core reset would be low only from the next
+``clk_axi`` edge.
 
 After the reset the block opens its links itself.
 
@@ -450,14 +495,14 @@ After the reset the block opens its links itself.
 - ``tlb_req_credit`` is high, with tag 0, on all slices in the six cycles that
   begin at edges R+16 to R+21. Every slice must count credits from edge R+16
   on, so it must have left its own reset by then.
-- No request is captured before edge R+22, to avoid a returned credit in a
-  cycle of the initial grant.
+- No request is captured before edge R+22. A capture loads the same credit bit
+  as the initial grant, and a capture at one of the edges from R+16 to R+21
+  would merge its credit with an initial one.
 
-``rst_n`` must be held low for at least four ``clk`` cycles. Each core
-flip-flop needs a single reset edge, but the AXI slave samples the core reset
-on ``clk_axi``, whose edges fall on every other ``clk`` edge. Four cycles give
-it two ``clk_axi`` edges at either phase of the divider, so its readies are
-held low for a whole ``clk_axi`` cycle while the counters are in reset.
+``rst_n`` must be held low for at least four ``clk`` cycles (two ``clk_axi``
+cycles), the length at which the testbench applies it. The block itself would
+need one, because each core flip-flop needs a single reset edge and the AXI
+readies follow the core reset at any length.
 
 AXI reset
 ~~~~~~~~~
@@ -465,12 +510,13 @@ AXI reset
 ``axi_rst_n`` enters through a register on ``clk_axi`` and one pipeline
 register. The AXI slave and the configuration registers are reset at the
 ``clk_axi`` edges from G+2 to H+1. The configuration registers then hold their
-reset values, ``bvalid`` and ``rvalid`` are low, a transfer in progress ends
-without a response, and the first transfer is accepted at edge H+3 at the
-earliest. An AXI reset alone leaves traffic running, and after edge G+2 the
-selector uses the reset values of the weights and the age threshold. The AXI
-master must follow the AXI reset rule and hold its valids low while it samples
-``axi_rst_n`` low.
+reset values, ``bvalid`` and ``rvalid`` are low, and a transfer in progress
+ends without a response. The readies also take the reset from the entry
+register, so no transfer is accepted from edge G+2 to H+2, and the first
+transfer is accepted at edge H+3 at the earliest. An AXI reset alone leaves
+traffic running, and after edge G+2 the selector uses the reset values of the
+weights and the age threshold. The AXI master must follow the AXI reset rule
+and hold its valids low while it samples ``axi_rst_n`` low.
 
 ``axi_rst_n`` must be held low for at least three ``clk_axi`` cycles. The
 slave takes the reset two edges after the pin, while the master drops its
@@ -484,9 +530,23 @@ above. The AXI port accepts no transfer while either holds it closed.
 Floorplan and clocking
 ----------------------
 
-The outline is a 1.2:1 rectangle sized for 48% starting utilization from the
-first synthesis of the frozen RTL. The outline is fixed at RTL freeze and is
-not given here yet.
+The outline is a 1.2:1 rectangle. Its core is sized so that the cells and
+macros at ``WINDOW_DEPTH`` 2, after the scan swap (section Sizes and margins),
+fill 48% of it at the start. The core is rounded to whole rows and sites, and
+the die adds a margin of 2.16 um on each side. The outline is fixed at RTL
+freeze, which has not been declared yet, and these are the figures of the
+current floorplan (run r02).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Outline
+     - Current floorplan
+   * - die
+     - 241.866 um by 201.690 um (48,782 um2)
+   * - core
+     - 237.546 um by 197.370 um
 
 The ingress queues, the allocator, the request crossbar and the completion
 port registers form a strip under the north edge in slice order. The banks are
@@ -605,43 +665,78 @@ holds about 5 of its 16 slots. About 1 to 1.5% of requests find their set full
 and are returned with RETRY. These figures are estimates from the workload's
 rates.
 
-About 15,000 bits live in flip-flops. The valid, allocated and in-walk bits
-take 3,072, the ingress queues 3,024 with their bank and set, the ready queues
-3,776 and the closed-group queues 2,176, and the windows, pipeline and port
-registers the rest. Because ASAP7 has no flip-flop with an enable, each bit
-costs a scan flip-flop and at least one select cell. The ready queue is kept
-short for this reason.
+The block was synthesized at two window depths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Run r01, ``WINDOW_DEPTH`` 4
+     - Run r02, ``WINDOW_DEPTH`` 2
+   * - cells, the 24 macros included
+     - 123,036
+     - 114,159
+   * - flip-flops
+     - 18,871
+     - 18,823
+   * - clock gates
+     - 284
+     - not reported
+   * - area of cells and macros
+     - 22,108 um2
+     - 21,120 um2
+   * - area after the scan swap
+     - 23,606 um2
+     - 22,492 um2
+
+``WINDOW_DEPTH`` is set to 2, the accepted depth (2 to 6) nearest the planned
+size, and the workload run gives the same throughput at both depths. Only the
+ready queues, windows and history compare shrink, to 31,473 cells for the
+eight banks. The planned size of about 49,000 cells is corrected to the
+synthesized count at depth 2, because the function is neither padded nor cut
+to meet a size. The count as placed, with tie cells and hold buffers, has not
+been recorded yet. SLVT cells are at most 35% of all cells.
+
+The banks hold about 70% of the cells. The first synthesis divides the block
+as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - Part
-     - Cells (estimate)
-   * - ingress queues, allocator, request crossbar
-     - 13,000
-   * - banks without windows, with ready queues
-     - 22,000
-   * - closed-group queues (16 entries of 17 bits per bank) and retry stacks
+   * - Part, run r01
+     - Cells
+   * - drain and closed-group queue, per bank
+     - 2,700
+   * - ready queue, window and history compare, per bank
+     - 5,000
+   * - request pipeline, per bank
+     - 3,100
+   * - ingress queues, eight
+     - 11,300
+   * - request allocator
+     - 6,300
+   * - request crossbar
      - 7,000
-   * - windows and history compare, ``WINDOW_DEPTH`` 4
-     - 12,000
-   * - selector and walker interface
-     - 4,000
-   * - completion crossbar, drain buffers and ports
-     - 4,000
-   * - AXI registers and counters
+   * - completion crossbar
+     - 4,800
+   * - selector
      - 3,000
-   * - total
-     - 65,000
+   * - walker interface
+     - 1,300
+   * - event counters
+     - 1,600
+   * - AXI registers
+     - 800
 
-Each step of ``WINDOW_DEPTH`` moves the count by about 3,000 cells. The count
-is taken from the first synthesis and again as placed, with tie cells and hold
-buffers, and ``WINDOW_DEPTH`` is then set within 2 to 6 to come nearest
-49,000. The first synthesis has not been run yet, and its count and the chosen
-``WINDOW_DEPTH`` will be entered here. If the count is still off with
-``WINDOW_DEPTH`` set, the planned size in this specification is corrected, and
-the design is neither padded nor cut. SLVT cells are at most 35% of all cells.
+The planned size was low for three reasons. Every state bit is held in a
+flip-flop, and because ASAP7 has no flip-flop with an enable, each bit costs a
+scan flip-flop and at least one select cell. The valid, allocated and in-walk
+bits alone are 384 a bank. The closed-group queues came with the second design
+review (case S1) and were not in the planned size. The history compare
+matches each window entry against eight leaf pages and costs about 1,800 cells
+a bank at depth 4.
 
 Registers
 ---------
