@@ -1,0 +1,123 @@
+NUM_CORES := 6
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+BUILD := $(CURDIR)/build/flow
+LOGS := $(BUILD)/logs
+ORFS_WORK := $(BUILD)/orfs
+NETLIST := $(ORFS_WORK)/results/asap7/pws/base/1_2_yosys.v
+OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+
+export PLATFORM_DIR
+export FLOW_DIR := $(CURDIR)/flow
+export BUILD
+export REPORTS := $(BUILD)/reports
+export NETLIST
+export SDC := $(CURDIR)/flow/constraints/flow.sdc
+
+# the platform sets DONT_USE_CELLS with '=', so it is given on the command line
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS := flow/constraints/func.sdc flow/constraints/flow.sdc
+
+# inputs of each stage, whose content decides whether it runs again
+synth_inputs := design.json $(DESIGN_FILES) flow/config.mk flow/constraints/func.sdc
+floorplan_inputs := flow/scripts/floorplan.tcl flow/scripts/libraries.tcl
+macros_inputs := flow/scripts/macros.tcl flow/scripts/floorplan_plan.tcl
+pins_inputs := flow/scripts/pins.tcl flow/scripts/floorplan_plan.tcl
+pdn_inputs := flow/scripts/pdn.tcl flow/scripts/floorplan_plan.tcl
+global_place_inputs := flow/scripts/global_place.tcl flow/scripts/scan_chains.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
+detail_place_inputs := flow/scripts/detail_place.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
+report_inputs := flow/scripts/report_place.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
+
+previous_floorplan := synth
+previous_macros := floorplan
+previous_pins := macros
+previous_pdn := pins
+previous_global_place := pdn
+previous_detail_place := global_place
+previous_report := detail_place
+
+.PHONY: synth floorplan place ci-flow ci ci-function ci-early xprop picture model clean FORCE
+.SECONDEXPANSION:
+
+synth: $(NETLIST)
+floorplan: $(BUILD)/pdn.odb
+place: $(BUILD)/placed.odb $(REPORTS)/place.rpt
+
+# A stamp holds the checksums of a stage's inputs and its previous stage's stamp. It is rewritten only when that
+# content changes, so a stage runs again exactly when its inputs or an earlier stage changed.
+$(BUILD)/%.md5: FORCE $$(if $$(previous_$$*),$(BUILD)/$$(previous_$$*).md5)
+	@mkdir -p $(BUILD) $(LOGS) $(REPORTS)
+	@{ $(if $(previous_$*),cat $(BUILD)/$(previous_$*).md5;) md5sum $($*_inputs); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+$(NETLIST): $(BUILD)/synth.md5
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.md5 $(NETLIST)
+	$(OPENROAD) flow/scripts/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || (tail -20 $(LOGS)/floorplan.log; exit 1)
+
+$(BUILD)/macros.odb $(BUILD)/pins.odb $(BUILD)/pdn.odb $(BUILD)/global_place.odb: $(BUILD)/%.odb: $(BUILD)/%.md5
+	$(OPENROAD) flow/scripts/$*.tcl > $(LOGS)/$*.log 2>&1 || (tail -20 $(LOGS)/$*.log; exit 1)
+
+$(BUILD)/macros.odb: $(BUILD)/floorplan.odb
+$(BUILD)/pins.odb: $(BUILD)/macros.odb
+$(BUILD)/pdn.odb: $(BUILD)/pins.odb
+$(BUILD)/global_place.odb: $(BUILD)/pdn.odb
+
+$(BUILD)/placed.odb: $(BUILD)/detail_place.md5 $(BUILD)/global_place.odb
+	$(OPENROAD) flow/scripts/detail_place.tcl > $(LOGS)/detail_place.log 2>&1 || (tail -20 $(LOGS)/detail_place.log; exit 1)
+
+$(REPORTS)/place.rpt: $(BUILD)/report.md5 $(BUILD)/placed.odb
+	$(OPENROAD) flow/scripts/report_place.tcl > $(LOGS)/report_place.log 2>&1 || (tail -20 $(LOGS)/report_place.log; exit 1)
+
+# flow through global placement, held to its constraints, supplies and floorplan
+ci-flow: $(BUILD)/global_place.odb
+	for mode in func shift flow; do \
+	  DB=$(BUILD)/global_place.odb MODE_SDC=$(CURDIR)/flow/constraints/$$mode.sdc \
+	    $(OPENROAD) flow/scripts/check_flow.tcl > $(LOGS)/check_$$mode.log 2>&1; \
+	  status=$$?; grep -E '^FAIL|^note|failures$$' $(LOGS)/check_$$mode.log; [ $$status -eq 0 ] || exit 1; \
+	done
+	START_DB=$(BUILD)/floorplan.odb PLACED_DB=$(BUILD)/global_place.odb $(OPENROAD) flow/check_floorplan.tcl
+
+# continuous integration: the function checks beside the flow, then the early sign-off and the four-state run
+SIGNOFF_OUT := $(CURDIR)/build/signoff
+
+ci-function:
+	signoff run signoff/pws.toml --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/function \
+	  > $(LOGS)/signoff_function.log 2>&1; status=$$?; tail -n 20 $(LOGS)/signoff_function.log; exit $$status
+
+ci-early: ci-flow
+	signoff run signoff/pws.toml --early $(BUILD)/global_place.odb -j 4 --out $(SIGNOFF_OUT)/early \
+	  > $(LOGS)/signoff_early.log 2>&1; status=$$?; tail -n 30 $(LOGS)/signoff_early.log; exit $$status
+
+xprop:
+	bash tb/xprop/run.sh > $(LOGS)/xprop.log 2>&1; status=$$?; tail -n 5 $(LOGS)/xprop.log; exit $$status
+
+ci:
+	@mkdir -p $(LOGS)
+	@passed=0; failed=0; \
+	$(MAKE) --no-print-directory ci-function > $(LOGS)/ci_function.out 2>&1 & function_job=$$!; \
+	for step in ci-early xprop; do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "failed: $$step"; fi; \
+	done; \
+	if wait $$function_job; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "failed: ci-function"; fi; \
+	cat $(LOGS)/ci_function.out; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# layout picture of the placed design for the README
+picture: $(BUILD)/placed.odb
+	DB=$(BUILD)/placed.odb BOXES=$(BUILD)/placed_boxes.txt $(OPENROAD) flow/scripts/dump_layout.tcl > $(LOGS)/picture.log 2>&1
+	$${PYTHON_EXE:-python3} flow/scripts/layout_picture.py $(BUILD)/placed_boxes.txt runs/placed.png
+
+model:
+	bash model/run_models.sh
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,75 @@
+set_cmd_units -time ps -capacitance fF
+
+# clocks
+create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk_axi -period 2222 [get_ports clk_axi]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# clk_axi comes from the top's divider register, so it reaches its pin 0 to 120 ps after clk at any corner.
+# The window is given early and late so that both setup and hold of the crossings see it.
+set_clock_latency -source -early 0 [get_clocks clk_axi]
+set_clock_latency -source -late 120 [get_clocks clk_axi]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the register files have a typical view only, so their delays take 10% either way
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
+
+# scan shift is off in the functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# port electrical environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [get_ports *]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set axi [at_mean_arrival clk_axi]
+
+# tlb request and completion
+set tlb_in [get_ports {tlb_req_valid* tlb_req_data*}]
+set tlb_out [get_ports {tlb_req_credit* tlb_cpl_valid* tlb_cpl_data*}]
+set_input_delay {*}$core -max 500 $tlb_in
+set_input_delay {*}$core -min 0 $tlb_in
+set_output_delay {*}$core -max 500 $tlb_out
+set_output_delay {*}$core -min 0 $tlb_out
+
+# walker request and completion
+set walker_in [get_ports {wlk_req_credit* wlk_cpl_valid* wlk_cpl_data*}]
+set walker_out [get_ports {wlk_req_valid* wlk_req_data* wlk_cpl_ready*}]
+set_input_delay {*}$core -max 390 $walker_in
+set_input_delay {*}$core -min 0 $walker_in
+set_output_delay {*}$core -max 390 $walker_out
+set_output_delay {*}$core -min 0 $walker_out
+
+# axi4-lite slave
+set axi_in [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
+set axi_out [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]
+set_input_delay {*}$axi -max 1000 $axi_in
+set_input_delay {*}$axi -min 0 $axi_in
+set_output_delay {*}$axi -max 1000 $axi_out
+set_output_delay {*}$axi -min 0 $axi_out
+
+# resets
+set_input_delay {*}$core -max 500 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$axi -max 1000 [get_ports axi_rst_n]
+set_input_delay {*}$axi -min 0 [get_ports axi_rst_n]
+
+# scan
+set scan_in [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -max 500 $scan_in
+set_input_delay {*}$core -min 0 $scan_in
+set_output_delay {*}$core -max 500 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -1,0 +1,26 @@
+source $::env(FLOW_DIR)/scripts/libraries.tcl
+read_db $::env(BUILD)/pdn.odb
+source $platform/setRC.tcl
+source $::env(FLOW_DIR)/scripts/routing.tcl
+read_sdc $::env(SDC)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
+
+# the clock nets wait for the tree
+set clock_nets [get_nets -of_objects [get_pins -hierarchical {*/CLK */rclk */wclk}]]
+set_dont_touch $clock_nets
+
+# Placement is driven by wire length only. In timing-driven mode the resizer rebuffers every net at each reweight,
+# and at this size the first reweight had not finished after 40 minutes.
+global_placement -density 0.60
+
+source $::env(FLOW_DIR)/scripts/scan_chains.tcl
+
+estimate_parasitics -placement
+repair_design
+unset_dont_touch $clock_nets
+detailed_placement
+
+# new buffers on the supplies
+global_connect
+
+write_db $::env(BUILD)/global_place.odb
