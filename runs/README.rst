@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is a run of the flow or of the sign-off command that decided
+something. Timing figures of placed runs are from estimated placement
+parasitics at the slow corner with the sign-off derates, and rest on the
+fakeregfile macros' abstract, typical-only views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - r01
+     - 8c221e7
+     - synthesis, floorplan, global placement (depth 4)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 22,108 with macros
+   * - r02
+     - 425eb5f
+     - synthesis, floorplan, global placement (depth 2)
+     - -272 before repair
+     - -55,377 before repair
+     - -8,813 before repair
+     - not routed
+     - not routed
+     - 21,120 with macros
+   * - r03
+     - 425eb5f
+     - detailed placement with timing repair (depth 2)
+     - -2.3
+     - -2.3
+     - +7.3 (fast)
+     - not routed
+     - not routed
+     - 17,047 cells, 5,992 macros
+
+Records: r01 First synthesis at WINDOW_DEPTH 4, r02 Synthesis and floorplan at
+WINDOW_DEPTH 2, r03 Placement with timing repair at WINDOW_DEPTH 2.
+
+Sign-off runs of the function checks (``signoff run signoff/pws.toml --only
+design,bench,coverage,mutants``) on the RTL of commit 425eb5f (depth 2): design,
+bench, coverage and mutants pass. Coverage is 100% of lines and branches. The
+mutant run (466 s) left five survivors, listed in the README. The early run on
+the global placement of r01 passed lock, placement (taps), exceptions,
+constrained and sdc with 80,630 timed endpoints and two exceptions.
