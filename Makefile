@@ -31,7 +31,7 @@ pins_inputs := flow/scripts/pins.tcl flow/scripts/floorplan_plan.tcl
 pdn_inputs := flow/scripts/pdn.tcl flow/scripts/floorplan_plan.tcl
 global_place_inputs := flow/scripts/global_place.tcl flow/scripts/scan_chains.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
 detail_place_inputs := flow/scripts/detail_place.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
-report_inputs := flow/scripts/report_place.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
+report_inputs := flow/scripts/report_place.tcl $(CONSTRAINTS)
 
 previous_floorplan := synth
 previous_macros := floorplan
@@ -74,7 +74,11 @@ $(BUILD)/placed.odb: $(BUILD)/detail_place.md5 $(BUILD)/global_place.odb
 	$(OPENROAD) flow/scripts/detail_place.tcl > $(LOGS)/detail_place.log 2>&1 || (tail -20 $(LOGS)/detail_place.log; exit 1)
 
 $(REPORTS)/place.rpt: $(BUILD)/report.md5 $(BUILD)/placed.odb
-	$(OPENROAD) flow/scripts/report_place.tcl > $(LOGS)/report_place.log 2>&1 || (tail -20 $(LOGS)/report_place.log; exit 1)
+	REPORT_SDC=$(CURDIR)/flow/constraints/func.sdc $(OPENROAD) flow/scripts/report_place.tcl > $(LOGS)/report_place.log 2>&1 \
+	  || (tail -20 $(LOGS)/report_place.log; exit 1)
+	REPORT_SDC=$(SDC) $(OPENROAD) flow/scripts/report_place.tcl > $(LOGS)/report_flow.log 2>&1 \
+	  || (tail -20 $(LOGS)/report_flow.log; exit 1)
+	cat $@
 
 # flow through global placement, held to its constraints, supplies and floorplan
 ci-flow: $(BUILD)/global_place.odb

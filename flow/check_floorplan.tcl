@@ -7,6 +7,28 @@ proc fail {message} {
   puts "FAIL: $message"
 }
 
+# the first few failures of a kind, then a count
+proc fail_some {kind message} {
+  global failures some
+  incr failures
+  dict incr some $kind
+  if {[dict get $some $kind] <= 5} {
+    puts "FAIL: $message"
+  }
+}
+
+proc report_more {} {
+  global some
+  dict for {kind count} $some {
+    if {$count > 5} {
+      puts "FAIL: [expr {$count - 5}] more of: $kind"
+    }
+  }
+  set some {}
+}
+
+set some {}
+
 proc pass {message} {
   global checks
   incr checks
@@ -251,7 +273,7 @@ if {[catch {
     foreach inst $macros {
       set macro [$inst getBBox]
       if {[$macro xMin] < [$box xMax] && [$box xMin] < [$macro xMax] && [$macro yMin] < [$box yMax] && [$box yMin] < [$macro yMax]} {
-        fail "row [$row getName] runs under macro [$inst getName]"
+        fail_some "rows under macros" "row [$row getName] runs under macro [$inst getName]"
         incr bad
         break
       }
@@ -265,11 +287,12 @@ if {[catch {
     dict for {bank box} $keepout {
       lassign $box x0 y0 x1 y1
       if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-        fail "cell [$inst getName] is placed inside bank $bank"
+        fail_some "cells inside banks" "cell [$inst getName] is placed inside bank $bank"
         incr bad
       }
     }
   }
+  report_more
   if {$bad == 0} {
     pass "every bank covered by a hard blockage with its halo, no rows or cells under macros"
   }

@@ -4,7 +4,18 @@ source [file join [file dirname [info script]] func.sdc]
 # get hold repair; the sign-off modes hold it by case analysis
 unset_case_analysis [get_ports scan_en]
 
-# scan_en is constant in every sign-off mode (case analysis), so its own fanout to the scan enables is never timed
-# there. Here it is free only so that the shift paths into the scan inputs are timed and repaired, and its
-# paths to the enables are cut: they would otherwise draw hold buffers onto 18,000 enable pins.
-set_false_path -from [get_ports scan_en]
+# scan_en only changes in shift, whose 10 ns period spans at least nine cycles of either clock
+set_multicycle_path -setup -end 9 -from [get_ports scan_en]
+set_multicycle_path -hold -end 8 -from [get_ports scan_en]
+
+# Ideal clocks get no reconvergence credit, so the 0 to 120 ps window of clk_axi would also land on every path that
+# starts and ends on clk_axi, and hold repair would pad them all by 120 ps. Before the clock tree, clk_axi takes the
+# window's middle and the crossings take the rest as uncertainty. With a built tree the window of the functional
+# mode stands as it is.
+if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  set_clock_latency -source 60 [get_clocks clk_axi]
+  set_clock_uncertainty -setup 95 -from [get_clocks clk] -to [get_clocks clk_axi]
+  set_clock_uncertainty -setup 95 -from [get_clocks clk_axi] -to [get_clocks clk]
+  set_clock_uncertainty -hold 68 -from [get_clocks clk] -to [get_clocks clk_axi]
+  set_clock_uncertainty -hold 68 -from [get_clocks clk_axi] -to [get_clocks clk]
+}

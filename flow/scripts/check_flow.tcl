@@ -31,8 +31,10 @@ proc behind_gate {inst} {
     return 0
   }
   foreach iterm [[$clock getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
+    set gate [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+      set name [string map {\\ {} [ \\[ ] \\]} [$gate getName]/SE]
+      return [expr {[sta::pin_sim_logic_value [get_pins $name]] eq "1"}]
     }
   }
   return 0

@@ -1,8 +1,24 @@
 source $::env(FLOW_DIR)/scripts/libraries.tcl
 read_db $::env(BUILD)/placed.odb
 source $platform/setRC.tcl
-read_sdc $::env(FLOW_DIR)/constraints/func.sdc
+read_sdc $::env(REPORT_SDC)
 estimate_parasitics -placement
+
+# Before the tree, the window of clk_axi also lands on paths inside clk_axi, which the tree's reconvergence credit
+# removes, so hold is given again in a session of its own with the flow's model of the window. OpenSTA crashed when
+# the constraints were read a second time in one session.
+if {[file tail $::env(REPORT_SDC)] eq "flow.sdc"} {
+  set report [open $::env(REPORTS)/place.rpt a]
+  puts $report "hold, the flow's constraints"
+  puts $report [format "  hold fast   WNS %8.1f ps  TNS %10.1f ps" \
+    [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min]]
+  puts $report [format "  hold slow   WNS %8.1f ps  TNS %10.1f ps" \
+    [sta::worst_slack -corner slow -min] [sta::total_negative_slack -corner slow -min]]
+  puts $report [format "  setup slow  WNS %8.1f ps  TNS %10.1f ps" \
+    [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max]]
+  close $report
+  exit
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -128,4 +144,4 @@ report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout c
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $::env(REPORTS)/hold_paths.rpt
 report_checks -path_delay max -corner slow -group_path_count 50 -format end > $::env(REPORTS)/setup_endpoints.rpt
 
-puts [exec cat $::env(REPORTS)/place.rpt]
+
