@@ -1,5 +1,5 @@
 const
-  SLOTS: 4;
+  SLOTS: 5;
   WAYS: 2;
   SETS: 2;
   LINES: 4;
@@ -55,9 +55,16 @@ type
     data: queue_word_t;
   end;
 
-  pop_t: record
+  batch_t: record
+    active: boolean;
+    slot: slot_t;
+    left: count_t;
+  end;
+
+  landing_t: record
     valid: boolean;
     slot: slot_t;
+    more: boolean;
     prev: slot_t;
   end;
 
@@ -71,8 +78,12 @@ var
   queue: array[slot_t] of queue_word_t;
   ready: array[slot_t] of boolean;
   in_walk: array[slot_t] of boolean;
+
+  -- retry stack and the batch taken from it
   retry_top: slot_t;
   retry_count: count_t;
+  batch: batch_t;
+  landing: landing_t;
 
   -- request pipeline
   c2: op_t;
@@ -80,11 +91,10 @@ var
   c3_read: array[way_t] of way_read_t;
   last_write: write_t;
 
-  -- completion path and retry drain
+  -- completion path
   e2: completion_t;
   e3: completion_t;
   first_member: completion_t;
-  pop: pop_t;
 
   -- inputs of the current edge, undefined between edges
   request: boolean;
@@ -92,7 +102,7 @@ var
   request_slot: slot_t;
   completion: boolean;
   completion_head: slot_t;
-  launch_pop: boolean;
+  drain_read: boolean;
 
   -- reference
   open: array[line_t] of boolean;
@@ -100,7 +110,8 @@ var
   joined: array[line_t] of count_t;
   member: array[slot_t] of boolean;
   member_line: array[slot_t] of line_t;
-  retried: array[slot_t] of boolean;
+  stacked: array[slot_t] of boolean;
+  taken: array[slot_t] of boolean;
 
 -- lines 0 to 2 share set 0, line 3 is alone in set 1
 function set_of(l: line_t): set_t;
@@ -123,9 +134,83 @@ begin
   return n;
 end;
 
-function in_pipe(x: slot_t): boolean;
+function count_stacked(): count_t;
+var n: count_t;
 begin
-  return (c2.kind = REQUEST & c2.slot = x) | (c3.kind = REQUEST & c3.slot = x);
+  n := 0;
+  for x: slot_t do
+    if stacked[x] then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+function count_taken(): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for x: slot_t do
+    if taken[x] then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- a chain of length slots from start along prev visits only slots of its own
+-- list, each once, and never follows an undefined prev
+function chain_holds(start: slot_t; length: count_t; batch_chain: boolean): boolean;
+var x: slot_t;
+var seen: array[slot_t] of boolean;
+begin
+  for y: slot_t do
+    seen[y] := false;
+  endfor;
+  x := start;
+  for i: 1..SLOTS do
+    if i <= length then
+      if seen[x] | !(batch_chain ? taken[x] : stacked[x]) then
+        return false;
+      endif;
+      seen[x] := true;
+      if i < length then
+        if isundefined(queue[x].prev) then
+          return false;
+        endif;
+        x := queue[x].prev;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+function stack_holds(): boolean;
+begin
+  if retry_count = 0 then
+    return true;
+  endif;
+  if isundefined(retry_top) then
+    return false;
+  endif;
+  return chain_holds(retry_top, retry_count, false);
+end;
+
+function batch_holds(): boolean;
+begin
+  if !batch.active then
+    return true;
+  endif;
+  if landing.valid & landing.more then
+    if isundefined(landing.prev) then
+      return false;
+    endif;
+    return chain_holds(landing.prev, batch.left, true);
+  endif;
+  if isundefined(batch.slot) then
+    return false;
+  endif;
+  return chain_holds(batch.slot, batch.left, true);
 end;
 
 procedure clear_op(var op: op_t);
@@ -175,10 +260,18 @@ begin
     in_walk[x] := false;
     member[x] := false;
     undefine member_line[x];
-    retried[x] := false;
+    stacked[x] := false;
+    taken[x] := false;
   endfor;
   undefine retry_top;
   retry_count := 0;
+  batch.active := false;
+  undefine batch.slot;
+  batch.left := 0;
+  landing.valid := false;
+  undefine landing.slot;
+  landing.more := false;
+  undefine landing.prev;
 
   clear_op(c2);
   clear_op(c3);
@@ -200,9 +293,6 @@ begin
   first_member.valid := false;
   undefine first_member.head;
   undefine first_member.data;
-  pop.valid := false;
-  undefine pop.slot;
-  undefine pop.prev;
 
   for l: line_t do
     open[l] := false;
@@ -214,7 +304,7 @@ begin
   undefine request_slot;
   undefine completion;
   undefine completion_head;
-  undefine launch_pop;
+  undefine drain_read;
 end;
 
 procedure edge();
@@ -231,9 +321,13 @@ var queue_data: queue_word_t;
 var push: boolean;
 var head_read: boolean;
 var head_data: queue_word_t;
-var pop_launch: boolean;
-var pop_slot: slot_t;
-var pop_prev: slot_t;
+var follow: boolean;
+var batch_read: boolean;
+var batch_last: boolean;
+var load: boolean;
+var read_slot: slot_t;
+var read_prev: slot_t;
+var read_more: boolean;
 var members: count_t;
 var x: slot_t;
 var y: slot_t;
@@ -241,6 +335,7 @@ var new_op: op_t;
 begin
   write.active := false;
   queue_write := false;
+  undefine queue_data;
   push := false;
 
   -- c4 compare, with the write of one edge ahead forwarded by set and way
@@ -326,7 +421,6 @@ begin
     else
       assert !open[c3.line] & open_in_set(s) = WAYS "request retried while its line could group";
       push := true;
-      retried[c3.slot] := true;
     endif;
 
   elsif c3.kind = CLOSE then
@@ -390,56 +484,91 @@ begin
     endif;
   endif;
 
-  -- a retry pop is launched only when the head read leaves the port free and
-  -- no request is at c4, because a push at the launch edge would link to the
-  -- slot being popped.
-  pop_launch := launch_pop & !pop.valid & !head_read & c3.kind != REQUEST & retry_count > 0;
-  if pop_launch then
-    pop_slot := retry_top;
-    if queue_write & queue_slot = pop_slot then
-      undefine pop_prev;
-    elsif !isundefined(queue[pop_slot].prev) then
-      pop_prev := queue[pop_slot].prev;
+  -- retry batch read, after the head read
+  follow := landing.valid & landing.more;
+  if follow then
+    assert !isundefined(landing.prev) "retry drain followed an undefined prev";
+  endif;
+  batch_read := drain_read & batch.active & !e2.valid;
+  undefine read_slot;
+  undefine read_prev;
+  read_more := false;
+  if batch_read then
+    if follow then
+      read_slot := landing.prev;
+    else
+      read_slot := batch.slot;
     endif;
+    assert taken[read_slot] "retry drain read a slot outside its batch";
+    taken[read_slot] := false;
+    if queue_write & queue_slot = read_slot then
+      undefine read_prev;
+    elsif !isundefined(queue[read_slot].prev) then
+      read_prev := queue[read_slot].prev;
+    endif;
+    read_more := batch.left != 1;
+  endif;
+  batch_last := batch_read & batch.left = 1;
+  load := (!batch.active | batch_last) & retry_count != 0;
+
+  -- the member read one edge ago is freed here rather than at the crossbar
+  -- take, so its slot can be reused as early as possible.
+  if landing.valid then
+    release(landing.slot);
   endif;
 
-  -- a push at the edge at which a pop finishes takes the popped slot's prev
-  -- from the read data, because the top register still names the popped slot.
-  if pop.valid then
-    assert retried[pop.slot] "retry drain took a slot that was not retried";
-    retried[pop.slot] := false;
-    release(pop.slot);
-    retry_count := retry_count - 1;
-    if push then
-      if retry_count > 0 then
-        queue_data.prev := pop.prev;
+  -- the load takes the whole stack as it stood before this edge. A push at the
+  -- load edge starts the new stack. The design writes the old top into its
+  -- prev but never follows it, so the model leaves that prev undefined.
+  if load then
+    for x: slot_t do
+      if stacked[x] then
+        stacked[x] := false;
+        taken[x] := true;
       endif;
-      retry_top := c3.slot;
-      retry_count := retry_count + 1;
-    elsif retry_count > 0 then
-      retry_top := pop.prev;
-    else
-      undefine retry_top;
+    endfor;
+    batch.slot := retry_top;
+    batch.left := retry_count;
+  elsif batch_last then
+    undefine batch.slot;
+    batch.left := 0;
+  else
+    if follow then
+      batch.slot := landing.prev;
     endif;
-  elsif push then
+    if batch_read then
+      batch.left := batch.left - 1;
+    endif;
+  endif;
+  batch.active := load | (batch.active & !batch_last);
+
+  -- retry push
+  if load then
+    retry_count := 0;
+  endif;
+  if push then
     if retry_count > 0 then
       queue_data.prev := retry_top;
     endif;
+    stacked[c3.slot] := true;
     retry_top := c3.slot;
     retry_count := retry_count + 1;
+  elsif retry_count = 0 then
+    undefine retry_top;
   endif;
 
-  pop.valid := pop_launch;
-  if pop_launch then
-    pop.slot := pop_slot;
-    if isundefined(pop_prev) then
-      undefine pop.prev;
+  landing.valid := batch_read;
+  landing.more := read_more;
+  if batch_read then
+    landing.slot := read_slot;
+    if isundefined(read_prev) then
+      undefine landing.prev;
     else
-      pop.prev := pop_prev;
+      landing.prev := read_prev;
     endif;
   else
-    undefine pop.slot;
-    undefine pop.prev;
+    undefine landing.slot;
+    undefine landing.prev;
   endif;
 
   -- table writes
@@ -507,51 +636,107 @@ begin
   undefine request_slot;
   undefine completion;
   undefine completion_head;
-  undefine launch_pop;
+  undefine drain_read;
+end;
+
+function allocated_slots(): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for x: slot_t do
+    if allocated[x] then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- the fifth slot is taken only by a request to the line of the full set 0 that
+-- neither way holds while two retried requests hold slots, the least that
+-- forms a batch of two. Below that, the stack and the batch hold one slot each
+-- at most, as with four slots, and line 3 is captured only while no retried
+-- request holds a slot. These limits bound the state space.
+function may_capture(l: line_t): boolean;
+begin
+  if allocated_slots() < SLOTS - 1 then
+    return retry_count <= 1 & batch.left <= 1
+           & (l != 3 | (retry_count = 0 & !batch.active & !landing.valid));
+  endif;
+  return l != 3 & valid[0][0] & valid[0][1] & word[0][0].tag != l & word[0][1].tag != l
+         & count_stacked() + count_taken() + (landing.valid ? 1 : 0) = 2;
+end;
+
+-- a drain read changes nothing while no batch can use the port
+function drain_possible(drain: boolean): boolean;
+begin
+  return !drain | (batch.active & !e2.valid);
+end;
+
+function owners_hold(): boolean;
+var owners: array[slot_t] of 0..6;
+begin
+  for x: slot_t do
+    owners[x] := (member[x] ? 1 : 0) + (stacked[x] ? 1 : 0) + (taken[x] ? 1 : 0);
+  endfor;
+  if c2.kind = REQUEST then
+    owners[c2.slot] := owners[c2.slot] + 1;
+  endif;
+  if c3.kind = REQUEST then
+    owners[c3.slot] := owners[c3.slot] + 1;
+  endif;
+  if landing.valid then
+    owners[landing.slot] := owners[landing.slot] + 1;
+  endif;
+  for x: slot_t do
+    if owners[x] != (allocated[x] ? 1 : 0) then
+      return false;
+    endif;
+  endfor;
+  return true;
 end;
 
 -- one rule is one rising edge of clk
 ruleset drain: boolean do
   rule "edge"
-    true
+    drain_possible(drain)
   ==>
   begin
     request := false;
     completion := false;
-    launch_pop := drain;
+    drain_read := drain;
     edge();
   end;
 
   -- a request takes any free slot, and never the close's reserved slot
   ruleset l: line_t; x: slot_t do
     rule "edge with request"
-      !allocated[x] & !first_member.valid
+      !allocated[x] & !first_member.valid & drain_possible(drain) & may_capture(l)
     ==>
     begin
       request := true;
       request_line := l;
       request_slot := x;
       completion := false;
-      launch_pop := drain;
+      drain_read := drain;
       edge();
     end;
   endruleset;
 
   ruleset h: slot_t do
     rule "edge with walker completion"
-      ready[h]
+      ready[h] & drain_possible(drain)
     ==>
     begin
       request := false;
       completion := true;
       completion_head := h;
-      launch_pop := drain;
+      drain_read := drain;
       edge();
     end;
 
     ruleset l: line_t; x: slot_t do
       rule "edge with request and walker completion"
-        ready[h] & !allocated[x] & !first_member.valid
+        ready[h] & !allocated[x] & !first_member.valid & drain_possible(drain) & may_capture(l)
       ==>
       begin
         request := true;
@@ -559,23 +744,21 @@ ruleset drain: boolean do
         request_slot := x;
         completion := true;
         completion_head := h;
-        launch_pop := drain;
+        drain_read := drain;
         edge();
       end;
     endruleset;
   endruleset;
 endruleset;
 
-invariant "every allocated slot is owned once"
-  forall x: slot_t do
-    allocated[x] ->
-      ((in_pipe(x) ? 1 : 0) + (member[x] ? 1 : 0) + (retried[x] ? 1 : 0)) = 1
-  endforall;
+invariant "every allocated slot is owned once and a free slot by none"
+  owners_hold();
 
-invariant "no free slot is owned"
-  forall x: slot_t do
-    !allocated[x] -> (!in_pipe(x) & !member[x] & !retried[x])
-  endforall;
+invariant "retry stack links exactly its stacked slots"
+  retry_count = count_stacked() & stack_holds();
+
+invariant "retry batch links exactly its taken slots"
+  batch.left = count_taken() & batch_holds();
 
 invariant "no line is held by two ways"
   forall s: set_t do
