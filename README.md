@@ -18,7 +18,7 @@ below.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | placed, WNS -2.3 ps, TNS -2.3 ps (estimate, ideal clocks) | r03, 425eb5f |
-| Setup / hold uncertainty | 35 ps / 8 ps | in the constraints | `flow/constraints/func.sdc` |
+| Setup / hold uncertainty | 35 ps / 8 ps | 35 ps / 8 ps in the constraints, passed by the early sign-off run | CI on a clean clone of ab60bd5 |
 | Sustained intake, evenly hashed, 4 requests a line | at least 5 requests a cycle | 5.657 | bench `+test=workload`, 56995ac |
 | Request bound, capture to group update | within 6 cycles | 4 (update at C4), checked on every request | bench, all runs, 56995ac |
 | Walker completion to first requester | within 7 cycles | 5, 6 when held, checked on every completion | bench, all runs, 56995ac |
@@ -27,7 +27,7 @@ below.
 | SLVT share | at most 35% of cells | 20.2% of logic cells, placed | r03, 425eb5f |
 | Placed hold at the fast corner | not negative | +7.3 ps (estimate, ideal clocks) | r03, 425eb5f |
 | Static IR drop | within 3% per rail | not measured yet | |
-| Reserved M7 tracks | no block shape | removed from routing, checked on the placed design | `flow/check_floorplan.tcl` |
+| Reserved M7 tracks | no block shape | 1,260 tracks removed from routing, 3,432 M7 shapes clear of them after global placement (floorplan check) | CI on a clean clone of ab60bd5 |
 | Coverage, lines and branches | at least 90% | 100%, 100% | sign-off run on the RTL of 425eb5f |
 | Mutants | 26 of 30, 14 of 20 in control | pass, 5 survivors listed | sign-off run on the RTL of 425eb5f |
 
