@@ -112,6 +112,11 @@ proc next_on_chain {net end} {
       if {[regexp {^(BUF|HB)} $master] && [$iterm isInputSignal]} {
         lappend nets [[$inst getFirstOutput] getNet]
       }
+      # a lockup latch passes its D input to Q
+      if {[string match DLL* $master] && [[$iterm getMTerm] getName] eq "D"} {
+        incr ::lockups
+        lappend nets [[$inst findITerm Q] getNet]
+      }
     }
   }
   return ""
@@ -143,7 +148,7 @@ if {[catch {
   set die [$block getDieArea]
 
   # macros: R0 or MY, on their bank's edge, pins facing the logic or a channel
-  set sides {0 west 1 west 2 west 3 south 4 south 5 east 6 east 7 east}
+  set sides {0 west 1 east 2 east 3 east 4 south 5 south 6 west 7 west}
   set depth [expr {round(32.0 * $dbu)}]
   set macros {}
   foreach inst [$block getInsts] {
@@ -225,14 +230,14 @@ if {[catch {
     }
     dict set centre $bank [list $x $y]
   }
-  foreach {upper lower} {0 1 1 2 6 5 7 6} {
+  foreach {upper lower} {0 7 7 6 1 2 2 3} {
     if {[lindex [dict get $centre $upper] 1] <= [lindex [dict get $centre $lower] 1]} {
       fail "bank $upper is not north of bank $lower"
       incr bad
     }
   }
-  if {[lindex [dict get $centre 3] 0] >= [lindex [dict get $centre 4] 0]} {
-    fail "bank 3 is not west of bank 4"
+  if {[lindex [dict get $centre 5] 0] >= [lindex [dict get $centre 4] 0]} {
+    fail "bank 5 is not west of bank 4"
     incr bad
   }
   if {$bad == 0} {
@@ -534,6 +539,7 @@ if {[catch {
       incr flops
     }
   }
+  set ::lockups 0
   set on_chain 0
   set lengths {}
   set on {}
@@ -569,7 +575,8 @@ if {[catch {
     incr bad
   }
   if {$bad == 0} {
-    pass "$flops scan flops on 16 chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+    pass "$flops scan flops on 16 chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths],\
+ $::lockups lockup latch"
   }
 } message]} {
   fail "the check could not run: $message"

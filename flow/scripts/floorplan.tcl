@@ -58,23 +58,24 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The die is 1.2 times as wide as it is tall and the core, inset by the margin on every side, holds the cells and
-# macros at 48% utilization. Solved for the die height, then the core is snapped to whole rows and sites.
+# The outline was fixed at RTL freeze from the frozen RTL's first synthesis: 1.2 times as wide as tall, with the
+# core, inset by the margin on every side, holding the cells and macros after the scan swap at 48% utilization,
+# rounded to whole rows and sites. The same solution for the netlist at hand is reported beside it.
+set margin 2.16
+set core_width 237.546
+set core_height 197.370
+set die_width [expr {$core_width + 2.0 * $margin}]
+set die_height [expr {$core_height + 2.0 * $margin}]
+
 set cell_area [instance_area $block]
 set utilization 0.48
 set aspect 1.2
-set margin 2.16
-set row_height 0.27
-set site_width 0.054
-
 set core_target [expr {$cell_area / $utilization}]
 set b [expr {-2.0 * $margin * (1.0 + $aspect)}]
 set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_height [expr {round(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
-set core_width [expr {round(($aspect * $die_height - 2.0 * $margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin}]
-set die_height [expr {$core_height + 2.0 * $margin}]
+set solved_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
+set solved_core_height [expr {round(($solved_height - 2.0 * $margin) / 0.27) * 0.27}]
+set solved_core_width [expr {round(($aspect * $solved_height - 2.0 * $margin) / 0.054) * 0.054}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -115,6 +116,7 @@ puts $report [format "flops left without scan %8d" $plain_flops]
 puts $report [format "die                   %10.3f x %.3f um, %.1f um2, aspect %.4f" \
   $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
 puts $report [format "core                  %10.3f x %.3f um, %.1f um2" $core_width $core_height $core_area]
+puts $report [format "core for 48%% of this netlist %.3f x %.3f um" $solved_core_width $solved_core_height]
 puts $report [format "utilization           %10.2f %%" [expr {100.0 * $cell_area / $core_area}]]
 puts $report [format "reserved M7 tracks    %10d" $reserved]
 close $report

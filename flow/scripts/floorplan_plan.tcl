@@ -39,25 +39,26 @@ set top_row [expr {floor(($core_y1 - $north_strip - $bank_height) / $row_grid) *
 set middle_row [snap [expr {($top_row + $core_y0) / 2}] $row_grid]
 set stacked_row [expr {ceil(($core_y0 + $bank_height + 2 * $halo + $channel) / $row_grid) * $row_grid}]
 
-# banks 0 to 2 down the west edge, 3 and 4 along the south edge, 5 to 7 up the east edge
+# banks numbered clockwise from the north-west: 0 at the north end of the west edge, 1 to 3 down the east edge,
+# 4 and 5 along the south edge from east to west, 6 and 7 up the west edge
 set east_x [expr {$core_x1 - $edge_bank_width}]
 set south_start [expr {$core_x0 + $edge_bank_width + 2 * $halo}]
 set south_span [expr {$east_x - 2 * $halo - $south_start}]
-set south_x3 [expr {$south_start + 0.25 * $south_span - $south_bank_width / 2}]
-set south_x4 [expr {$south_start + 0.75 * $south_span - $south_bank_width / 2}]
-set south_x3 [expr {round($south_x3 / 0.054) * 0.054}]
-set south_x4 [expr {round($south_x4 / 0.054) * 0.054}]
+set south_west_x [expr {$south_start + 0.25 * $south_span - $south_bank_width / 2}]
+set south_east_x [expr {$south_start + 0.75 * $south_span - $south_bank_width / 2}]
+set south_west_x [expr {round($south_west_x / 0.054) * 0.054}]
+set south_east_x [expr {round($south_east_x / 0.054) * 0.054}]
 
-set bank_side {0 west 1 west 2 west 3 south 4 south 5 east 6 east 7 east}
+set bank_side {0 west 1 east 2 east 3 east 4 south 5 south 6 west 7 west}
 set bank_slot [dict create \
   0 [list $core_x0 $top_row MY] \
-  1 [list $core_x0 $middle_row MY] \
-  2 [list $core_x0 $core_y0 MY] \
-  3 [list $south_x3 $core_y0 R0] \
-  4 [list $south_x4 $core_y0 R0] \
-  5 [list $east_x $core_y0 R0] \
-  6 [list $east_x $stacked_row R0] \
-  7 [list $east_x $top_row R0]]
+  1 [list $east_x $top_row R0] \
+  2 [list $east_x $stacked_row R0] \
+  3 [list $east_x $core_y0 R0] \
+  4 [list $south_east_x $core_y0 R0] \
+  5 [list $south_west_x $core_y0 R0] \
+  6 [list $core_x0 $core_y0 MY] \
+  7 [list $core_x0 $middle_row MY]]
 
 set bank_box {}
 dict for {bank slot} $bank_slot {
@@ -66,6 +67,6 @@ dict for {bank slot} $bank_slot {
   dict set bank_box $bank [list $x $y [expr {$x + $width}] [expr {$y + $bank_height}]]
 }
 
-# the walker ports face the gap between banks 6 and 7
+# the walker ports face the gap between banks 1 and 2
 set walker_low [expr {$stacked_row + $bank_height + $halo}]
 set walker_high [expr {$top_row - $halo}]

@@ -92,7 +92,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set stretches {}
 set high [expr {$core_y1 - $corner_keepout}]
-foreach bank {0 1 2} {
+foreach bank {0 7 6} {
   lassign [dict get $bank_box $bank] x0 y0 x1 y1
   if {$high - ($y1 + $halo) > 1.0} {
     lappend stretches [list [expr {$y1 + $halo}] $high]

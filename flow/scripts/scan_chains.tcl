@@ -1,6 +1,8 @@
 # Sixteen chains, each a band of the die by height: east along the band's upper half, back west along its lower
 # half, so both ends lie near the scan ports on the west edge. The clk_axi flops close the chain of the band that
-# holds them, which gives the whole design a single crossing from clk to clk_axi.
+# holds them, which gives the whole design a single crossing from clk to clk_axi. A lockup latch, open while clk is
+# low, sits at that crossing, so the clk_axi flop takes the bit that clk launched one edge earlier whatever the skew
+# between the two trees.
 set block [ord::get_db_block]
 set chains 16
 
@@ -51,6 +53,10 @@ if {[llength $axi_flops] > 0} {
   set axi_chain [expr {min($chains - 1, $above / $length)}]
 }
 
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+set core_clock [[$block findBTerm clk] getNet]
+set lockup ""
+
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set size [expr {$chain == $axi_chain ? $length - [llength $axi_flops] : $length}]
@@ -72,6 +78,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $port connect $net
   }
   foreach flop $order {
+    # the lockup latch ahead of the first clk_axi flop
+    if {$chain == $axi_chain && $lockup eq "" && $flop in $axi_flops} {
+      set lockup [odb::dbInst_create $block $lockup_master scan_lockup_$chain]
+      $lockup setLocation {*}[$flop getLocation]
+      $lockup setPlacementStatus PLACED
+      [$lockup findITerm D] connect $net
+      set held [$core_clock isDoNotTouch]
+      $core_clock setDoNotTouch 0
+      [$lockup findITerm CLK] connect $core_clock
+      $core_clock setDoNotTouch $held
+      set net [odb::dbNet_create $block scan_lockup_${chain}_q]
+      [$lockup findITerm Q] connect $net
+    }
     set scan_input [$flop findITerm SI]
     $scan_input disconnect
     $scan_input connect $net
@@ -116,9 +135,8 @@ while {[llength $loads] > 24} {
   set loads {}
   set index 0
   foreach group $groups {
-    set name "scan_en_tree_${level}_$index"
-    set net [odb::dbNet_create $block $name]
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block "scan_en_${level}_$index"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_${level}_$index"]
     set x 0
     set y 0
     foreach load $group {
