@@ -97,8 +97,9 @@ each case.
      - ``clk_axi`` comes from the top's divider and lags ``clk`` at the pins,
        so crossings closed against zero offset miss hold at the top.
      - medium
-     - An arrival window for ``clk_axi`` at every corner, given to the SDC as
-       source latency.
+     - An arrival window of 0 to 120 ps for ``clk_axi`` at every corner,
+       given to the SDC as added uncertainty on the crossings, against
+       setup from ``clk_axi`` to ``clk`` and hold from ``clk`` to ``clk_axi``.
      - placed timing run
    * - R11
      - South-bank macros turned by 90 degrees put their M4 pins in a row too

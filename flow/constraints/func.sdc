@@ -8,13 +8,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# clk_axi comes from the top's divider register, so it reaches its pin 0 to 120 ps after clk at any corner.
-# The window is given early and late so that both setup and hold of the crossings see it.
-set_clock_latency -source -early 0 [get_clocks clk_axi]
-set_clock_latency -source -late 120 [get_clocks clk_axi]
-
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# clk_axi comes from the top's divider register, so it reaches its pin 0 to 120 ps after clk at any corner. The lag
+# is common to both ends of a path within clk_axi, the AXI ports included, whose outside logic runs on the same
+# divided clock. It is given on the crossings alone, where it works against setup from clk_axi to clk and against
+# hold from clk to clk_axi.
+set_clock_uncertainty -setup 155 -from [get_clocks clk_axi] -to [get_clocks clk]
+set_clock_uncertainty -hold 128 -from [get_clocks clk] -to [get_clocks clk_axi]
 
 # derates
 set_timing_derate -early -cell_delay 0.95
@@ -31,7 +33,9 @@ set_case_analysis 0 [get_ports scan_en]
 
 # port electrical environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 4 [get_ports *]
+# Signal ports only, because OpenSTA crashes on a load at the supply ports when the SDC is read again once the
+# timing graph exists.
+set_load 4 [concat [all_inputs] [all_outputs]]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

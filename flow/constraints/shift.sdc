@@ -8,12 +8,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# clk_axi still comes through the top's divider register in shift, 0 to 120 ps after clk at any corner
-set_clock_latency -source -early 0 [get_clocks clk_axi]
-set_clock_latency -source -late 120 [get_clocks clk_axi]
-
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# clk_axi still comes through the top's divider register in shift, 0 to 120 ps after clk, which works against the
+# crossings alone as in the functional mode
+set_clock_uncertainty -setup 155 -from [get_clocks clk_axi] -to [get_clocks clk]
+set_clock_uncertainty -hold 128 -from [get_clocks clk] -to [get_clocks clk_axi]
 
 # derates
 set_timing_derate -early -cell_delay 0.95
@@ -30,7 +31,9 @@ set_case_analysis 1 [get_ports scan_en]
 
 # port electrical environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 4 [get_ports *]
+# Signal ports only, because OpenSTA crashes on a load at the supply ports when the SDC is read again once the
+# timing graph exists.
+set_load 4 [concat [all_inputs] [all_outputs]]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

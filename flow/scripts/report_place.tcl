@@ -5,8 +5,7 @@ read_sdc $::env(REPORT_SDC)
 estimate_parasitics -placement
 
 # Before the tree, the window of clk_axi also lands on paths inside clk_axi, which the tree's reconvergence credit
-# removes, so hold is given again in a session of its own with the flow's model of the window. OpenSTA crashed when
-# the constraints were read a second time in one session.
+# removes, so hold is given again in a second session with the flow's model of the window.
 if {[file tail $::env(REPORT_SDC)] eq "flow.sdc"} {
   set report [open $::env(REPORTS)/place.rpt a]
   puts $report "hold, the flow's constraints"
