@@ -442,8 +442,13 @@ Clocks and modes
 edges follow every other rising edge of ``clk``. The two clocks are
 synchronous and the paths between them are timed as ordinary paths. The
 divider's register makes ``clk_axi`` reach its pin later than ``clk``, so
-``clk_axi`` may arrive from 0 to 120 ps after ``clk`` at every corner, and the
-SDC gives it that window as its early and late source latency. No clock is
+``clk_axi`` may arrive from 0 to 120 ps after ``clk`` at every corner. The
+lag is the same at both ends of a path within ``clk_axi``, the AXI ports
+included, since the outside AXI logic runs on the same divided clock. The SDC
+therefore gives the window on the crossings alone, as 120 ps of added setup
+uncertainty from ``clk_axi`` to ``clk`` and 120 ps of added hold uncertainty
+from ``clk`` to ``clk_axi``. A source latency window would also land on the
+AXI ports' own paths, which see no such offset. No clock is
 asynchronous and the block has no synchronizer. Both clock trees are built to
 one insertion delay, which leaves the window as the only offset between the
 clocks inside the block.
@@ -533,20 +538,26 @@ Floorplan and clocking
 The outline is a 1.2:1 rectangle. Its core is sized so that the cells and
 macros at ``WINDOW_DEPTH`` 2, after the scan swap (section Sizes and margins),
 fill 48% of it at the start. The core is rounded to whole rows and sites, and
-the die adds a margin of 2.16 um on each side. The outline is fixed at RTL
-freeze, which has not been declared yet, and these are the figures of the
-current floorplan (run r02).
+the die adds a margin of 2.16 um on each side.
+
+The RTL is frozen at commit 425eb5f, the last commit that changed ``rtl/``.
+The outline was computed from the frozen RTL's first synthesis (run r02),
+whose cells and macros cover 22,492.3 um2 after the scan swap, and it is fixed
+in the floorplan script. Later RTL changes need a reason from a report, a
+review or a failing test, and leave the outline as it is.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
    * - Outline
-     - Current floorplan
+     - Fixed at RTL freeze
    * - die
-     - 241.866 um by 201.690 um (48,782 um2)
+     - 241.866 um by 201.690 um (48,782 um2), aspect 1.199
    * - core
-     - 237.546 um by 197.370 um
+     - 237.546 um by 197.370 um (46,884.5 um2)
+   * - utilization at the start
+     - 47.97%
 
 The ingress queues, the allocator, the request crossbar and the completion
 port registers form a strip under the north edge in slice order. The banks are
