@@ -24,7 +24,7 @@ DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 CONSTRAINTS := flow/constraints/func.sdc flow/constraints/flow.sdc
 
 # inputs of each stage, whose content decides whether it runs again
-synth_inputs := design.json $(DESIGN_FILES) flow/config.mk flow/constraints/func.sdc
+synth_inputs := design.json $(DESIGN_FILES) flow/config.mk
 floorplan_inputs := flow/scripts/floorplan.tcl flow/scripts/libraries.tcl
 macros_inputs := flow/scripts/macros.tcl flow/scripts/floorplan_plan.tcl
 pins_inputs := flow/scripts/pins.tcl flow/scripts/floorplan_plan.tcl
@@ -32,6 +32,12 @@ pdn_inputs := flow/scripts/pdn.tcl flow/scripts/floorplan_plan.tcl
 global_place_inputs := flow/scripts/global_place.tcl flow/scripts/scan_chains.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
 detail_place_inputs := flow/scripts/detail_place.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
 report_inputs := flow/scripts/report_place.tcl $(CONSTRAINTS)
+cts_inputs := flow/scripts/cts.tcl flow/scripts/macro_clocks.tcl flow/scripts/clock_balance.tcl flow/scripts/routing.tcl \
+  $(CONSTRAINTS)
+cts_repair_inputs := flow/scripts/cts_repair.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
+global_route_inputs := flow/scripts/global_route.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
+detail_route_inputs := flow/scripts/detail_route.tcl
+finish_inputs := flow/scripts/finish.tcl
 
 previous_floorplan := synth
 previous_macros := floorplan
@@ -40,13 +46,21 @@ previous_pdn := pins
 previous_global_place := pdn
 previous_detail_place := global_place
 previous_report := detail_place
+previous_cts := detail_place
+previous_cts_repair := cts
+previous_global_route := cts_repair
+previous_detail_route := global_route
+previous_finish := detail_route
 
-.PHONY: synth floorplan place ci-flow ci ci-function ci-early xprop picture model clean FORCE
+.PHONY: synth floorplan place cts route final handoff signoff ci-flow ci ci-function ci-early xprop picture model clean FORCE
 .SECONDEXPANSION:
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/placed.odb $(REPORTS)/place.rpt
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/detail_route.odb
+final: $(BUILD)/6_final.gds
 
 # A stamp holds the checksums of a stage's inputs and its previous stage's stamp. It is rewritten only when that
 # content changes, so a stage runs again exactly when its inputs or an earlier stage changed.
@@ -79,6 +93,30 @@ $(REPORTS)/place.rpt: $(BUILD)/report.md5 $(BUILD)/placed.odb
 	REPORT_SDC=$(SDC) $(OPENROAD) flow/scripts/report_place.tcl > $(LOGS)/report_flow.log 2>&1 \
 	  || (tail -20 $(LOGS)/report_flow.log; exit 1)
 	cat $@
+
+$(BUILD)/cts_tree.odb: $(BUILD)/cts.md5 $(BUILD)/placed.odb
+	$(OPENROAD) flow/scripts/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
+
+$(BUILD)/cts.odb: $(BUILD)/cts_repair.md5 $(BUILD)/cts_tree.odb
+	$(OPENROAD) flow/scripts/cts_repair.tcl > $(LOGS)/cts_repair.log 2>&1 || (tail -20 $(LOGS)/cts_repair.log; exit 1)
+
+$(BUILD)/global_route.odb: $(BUILD)/global_route.md5 $(BUILD)/cts.odb
+	$(OPENROAD) flow/scripts/global_route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
+
+# the router scales with threads, and its result depends on their number, which is fixed here
+ROUTE_CORES := 12
+$(BUILD)/detail_route.odb: $(BUILD)/detail_route.md5 $(BUILD)/global_route.odb
+	openroad -no_init -threads $(ROUTE_CORES) -exit flow/scripts/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 \
+	  || (tail -20 $(LOGS)/detail_route.log; exit 1)
+
+# the flow's own stream-out merges the cells' layouts into the routed DEF, and the register files have none
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/pws/base
+$(BUILD)/6_final.gds: $(BUILD)/finish.md5 $(BUILD)/detail_route.odb
+	FINAL_DEF=$(ORFS_RESULTS)/6_final.def $(OPENROAD) flow/scripts/finish.tcl > $(LOGS)/finish.log 2>&1 \
+	  || (tail -20 $(LOGS)/finish.log; exit 1)
+	cp $(ORFS_RESULTS)/6_final.def $(BUILD)/6_final.def
+	$(ORFS) do-gds > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # flow through global placement, held to its constraints, supplies and floorplan
 ci-flow: $(BUILD)/global_place.odb
@@ -113,6 +151,29 @@ ci:
 	if wait $$function_job; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "failed: ci-function"; fi; \
 	cat $(LOGS)/ci_function.out; \
 	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# views for the top: abstract, netlists, timing models and parasitics by corner, constraints by mode, pin order
+HANDOFF := $(BUILD)/handoff
+handoff: $(BUILD)/6_final.gds
+	DB=$(BUILD)/6_final.odb HANDOFF=$(HANDOFF) LOGS=$(LOGS) THREADS=3 bash flow/scripts/handoff.sh
+	cp $(BUILD)/6_final.gds $(HANDOFF)/pws.gds
+
+# sign-off of the routed block and the project's own checks, each run even when an earlier one fails
+signoff: $(BUILD)/6_final.gds
+	@mkdir -p $(LOGS)
+	@failed=0; \
+	signoff run signoff/pws.toml -j 8 --out $(SIGNOFF_OUT)/pws > $(LOGS)/signoff.log 2>&1 || failed=$$((failed + 1)); \
+	tail -n 40 $(LOGS)/signoff.log; \
+	$(MAKE) --no-print-directory handoff > $(LOGS)/handoff.out 2>&1 || { failed=$$((failed + 1)); echo "failed: handoff"; }; \
+	tail -n 12 $(LOGS)/handoff.out; \
+	bash tb/scan/run.sh $(BUILD)/6_final.v > $(LOGS)/scan.log 2>&1 || { failed=$$((failed + 1)); echo "failed: scan"; }; \
+	tail -n 20 $(LOGS)/scan.log; \
+	SLOW_SPEF=$(HANDOFF)/pws_slow.spef FAST_SPEF=$(HANDOFF)/pws_fast.spef CHECK_LOGS=$(LOGS)/checks \
+	  bash flow/checks/run.sh > $(LOGS)/checks.log 2>&1 || { failed=$$((failed + 1)); echo "failed: checks"; }; \
+	cat $(LOGS)/checks.log; \
+	$(MAKE) --no-print-directory xprop || failed=$$((failed + 1)); \
+	echo "$$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # layout picture of the placed design for the README
