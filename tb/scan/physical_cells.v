@@ -1,0 +1,23 @@
+// taps, fillers and decaps have no logic pins
+`define scan_physical_cell(name) module name; endmodule
+
+`scan_physical_cell(TAPCELL_ASAP7_75t_L)
+`scan_physical_cell(TAPCELL_WITH_FILLER_ASAP7_75t_L)
+`scan_physical_cell(FILLER_ASAP7_75t_L)
+`scan_physical_cell(FILLERxp5_ASAP7_75t_L)
+`scan_physical_cell(DECAPx1_ASAP7_75t_L)
+`scan_physical_cell(DECAPx2_ASAP7_75t_L)
+`scan_physical_cell(DECAPx2b_ASAP7_75t_L)
+`scan_physical_cell(DECAPx4_ASAP7_75t_L)
+`scan_physical_cell(DECAPx6_ASAP7_75t_L)
+`scan_physical_cell(DECAPx10_ASAP7_75t_L)
+`scan_physical_cell(TAPCELL_ASAP7_75t_SL)
+`scan_physical_cell(TAPCELL_WITH_FILLER_ASAP7_75t_SL)
+`scan_physical_cell(FILLER_ASAP7_75t_SL)
+`scan_physical_cell(FILLERxp5_ASAP7_75t_SL)
+`scan_physical_cell(DECAPx1_ASAP7_75t_SL)
+`scan_physical_cell(DECAPx2_ASAP7_75t_SL)
+`scan_physical_cell(DECAPx2b_ASAP7_75t_SL)
+`scan_physical_cell(DECAPx4_ASAP7_75t_SL)
+`scan_physical_cell(DECAPx6_ASAP7_75t_SL)
+`scan_physical_cell(DECAPx10_ASAP7_75t_SL)
