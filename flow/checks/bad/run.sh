@@ -1,0 +1,58 @@
+#!/bin/bash
+# Every check on a planted bad input, then without its inputs. Each run must fail; exit status 1 if one passes.
+set -o pipefail
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+checks=$root/flow/checks
+bad=${BAD_DIR:-$root/build/checks/bad}
+source_db=${SOURCE_DB:-$root/build/flow/6_final.odb}
+tree_db=${TREE_DB:-$source_db}
+source_netlist=${START_NETLIST:-$root/build/flow/orfs/results/asap7/pws/base/1_2_yosys.v}
+export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
+mkdir -p $bad
+caught=0
+missed=0
+
+plant() {
+  local script=$1
+  shift
+  if ! env "$@" openroad -no_init -threads ${THREADS:-3} -exit $checks/bad/$script > $bad/${script%.tcl}.log 2>&1; then
+    echo "cannot plant with $script, see $bad/${script%.tcl}.log"
+    exit 1
+  fi
+}
+
+expect_failure() {
+  local label=$1
+  shift
+  echo "$label"
+  if env CHECK_LOGS=$bad/logs FINAL_DB=${final_db:-$source_db} "$@" $checks/run.sh $names | sed 's/^/  /'; then
+    echo "  missed: every check above passed"
+    missed=$((missed + 1))
+  else
+    caught=$((caught + 1))
+  fi
+}
+
+# planted inputs
+plant reserved_track_shapes.tcl SOURCE_DB=$source_db OUTPUT_DB=$bad/reserved.odb
+plant slvt_swap.tcl SOURCE_DB=$source_db OUTPUT_DB=$bad/slvt.odb
+plant short_netlist.tcl SOURCE_NETLIST=$source_netlist OUTPUT_NETLIST=$bad/short.v
+plant late_clock_axi.tcl SOURCE_DB=$tree_db OUTPUT_DB=$bad/late_clock_axi.odb
+
+names=reserved_tracks final_db=$bad/reserved.odb expect_failure "M7 shapes on reserved tracks"
+names=slvt_share final_db=$bad/slvt.odb expect_failure "half the LVT cells swapped to SLVT"
+names=utilization expect_failure "netlist short of a tenth of its cells" START_NETLIST=$bad/short.v
+names=clock_insertion final_db=$bad/late_clock_axi.odb expect_failure "clk_axi tree four buffers late"
+names=clock_slew_func final_db=$tree_db expect_failure "clock-path slew limit of 10 ps" \
+  FUNC_SDC=$checks/bad/clock_slew.sdc
+
+# missing inputs
+names="reserved_tracks slvt_share utilization clock_insertion" \
+  expect_failure "no database" FINAL_DB=$bad/missing.odb
+names="utilization" expect_failure "no netlist" START_NETLIST=$bad/missing.v
+names="utilization" expect_failure "no floorplan" FLOORPLAN_DB=$bad/missing.odb
+names="clock_insertion clock_slew_func" final_db=$tree_db expect_failure "no SDC" FUNC_SDC=$bad/missing.sdc
+names="clock_insertion" final_db=$tree_db expect_failure "no SPEF" SLOW_SPEF=$bad/missing.spef FAST_SPEF=$bad/missing.spef
+
+echo "$caught bad inputs caught, $missed missed"
+[ $missed -eq 0 ]
