@@ -32,8 +32,8 @@ pdn_inputs := flow/scripts/pdn.tcl flow/scripts/floorplan_plan.tcl
 global_place_inputs := flow/scripts/global_place.tcl flow/scripts/scan_chains.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
 detail_place_inputs := flow/scripts/detail_place.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
 report_inputs := flow/scripts/report_place.tcl $(CONSTRAINTS)
-cts_inputs := flow/scripts/cts.tcl flow/scripts/macro_clocks.tcl flow/scripts/clock_balance.tcl flow/scripts/routing.tcl \
-  $(CONSTRAINTS)
+cts_inputs := flow/scripts/cts.tcl flow/scripts/macro_clocks.tcl flow/scripts/scan_reorder.tcl flow/scripts/clock_balance.tcl \
+  flow/scripts/routing.tcl $(CONSTRAINTS)
 cts_repair_inputs := flow/scripts/cts_repair.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
 global_route_inputs := flow/scripts/global_route.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
 detail_route_inputs := flow/scripts/detail_route.tcl

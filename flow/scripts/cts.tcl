@@ -23,6 +23,7 @@ clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets 
   -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 source $::env(FLOW_DIR)/scripts/macro_clocks.tcl
+source $::env(FLOW_DIR)/scripts/scan_reorder.tcl
 source $::env(FLOW_DIR)/scripts/clock_balance.tcl
 
 detailed_placement

@@ -14,10 +14,9 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# setup at the slow corner, hold at both
-# With propagated clocks a setup move takes about 13 s at this size, so the pass is cut at 50 moves, which take the
-# worst endpoints. The rest is left to the repair after global routing.
-repair_timing -setup -skip_last_gasp -repair_tns 100 -max_iterations 50 -verbose
+# hold at both corners
+# With propagated clocks a setup move took about 10 s at this size, and 140 moves took the worst slack from -32 to
+# -20 ps in 25 minutes, so setup is left to a repair on the routed database.
 repair_timing -hold -hold_margin 10 -verbose
 
 detailed_placement

@@ -14,9 +14,7 @@ report_wns
 report_worst_slack -min
 
 # repair with the routes' parasitics, then route what moved
-# The setup pass is cut at 50 moves for the same reason as after the clock tree.
 repair_design
-repair_timing -setup -skip_last_gasp -repair_tns 100 -max_iterations 50 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement

@@ -1,0 +1,78 @@
+r05 Clock trees
+===============
+
+``make cts`` on the placement of r04: the tree builder, the register files'
+clock buffers, the scan chains stitched again by leaf, the delay at the root
+of ``clk_axi``, then hold repair at both corners with the constraints read
+again for the built tree. The tree stage took 5 minutes and the repair stage
+10 minutes on six threads.
+
+Register file clocks
+--------------------
+
+In a first trial the register files' clock pins were hung on the nearest leaf
+net of the flops' tree. Each macro loads its clock with 50 fF (``rclk`` and
+``wclk``), and the shared leaves then clocked several macros up to 200 ps late,
+with slews up to 468 ps:
+
+.. code-block:: text
+
+   u_bank[2].u_bank/u_walk_queue/u_macro/rclk   arr 625.3 slew 468.2 net clknet_leaf_1061_clk_regs fanout 14
+
+Each register file now has its own BUFx12 beside its pins, fed from the net
+above the nearest leaf buffer, so that it takes a leaf's place. The 48 macro
+clock pins then arrived within 10 ps of one another (421 to 434 ps at the slow
+corner, slews 48 to 62 ps).
+
+Scan chains and hold
+--------------------
+
+The chains were stitched by place before the tree, so neighbours on a chain
+often hung on distant leaves. On a trial tree, hold repair found 11,144
+failing endpoints, inserted 10,987 buffers (+3.3% area) in 16 minutes and
+still ended at -26 ps. Stitching each chain again leaf by leaf, with the
+lockup latch and the ``clk_axi`` flops kept at the chain's end, took the hold
+TNS of that trial from -89.7 ns to -70.5 ns before repair. Together with the
+constraints of commit 9e53509, which no longer put the ``clk_axi`` window on
+the AXI ports' own paths, the run itself started from:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 5305 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -55.724 | -48712.484 | u_bank[5].u_bank/u_drain/drain_data[39]$_DFF_P_/SI
+       final |       0 |    6106 |            0 |    +1.9% |  10.000 |   0.000 | u_ingress[2].u_ingress/entry_request[270]$_DFF_P_/D
+
+Setup
+-----
+
+The tree costs the allocator loop its margin: the capture flop of
+``u_ingress[1].u_ingress/bank_entry[1]`` was clocked 54 ps before the launch
+flop. Setup repair with propagated clocks took about 10 s a move, and a trial
+of 140 moves took the worst slack only from -32 to -20 ps in 25 minutes, so
+the stage repairs hold alone and setup is left to the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, placement parasitics
+     - after the tree
+     - after hold repair
+   * - setup WNS, slow (ps)
+     - -34.5
+     - -34.5
+   * - setup TNS (ps)
+     - -1,869
+     - -1,868
+   * - hold WNS, both corners (ps)
+     - -55.7
+     - +8.0
+   * - mean insertion at the slow corner, ``clk`` / ``clk_axi`` (ps)
+     - 423.1 / 157.9
+     - 423.1 / 412.2
+
+The figures rest on the register files' abstract, typical-only views and are
+estimates. Ten BUFx4 at the root of ``clk_axi`` balanced the trees at the slow
+corner only. On a trial tree the port registers' mean insertion of
+``clk_axi`` was 19.6 ps under that of ``clk`` at the slow corner and 41.1 ps
+under at the fast corner, since the buffer string scales with the corner
+unlike the tree's wires. That is an open item.
