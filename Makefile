@@ -103,8 +103,9 @@ $(BUILD)/cts.odb: $(BUILD)/cts_repair.md5 $(BUILD)/cts_tree.odb
 $(BUILD)/global_route.odb: $(BUILD)/global_route.md5 $(BUILD)/cts.odb
 	$(OPENROAD) flow/scripts/global_route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
 
-# the router scales with threads, and its result depends on their number, which is fixed here
-ROUTE_CORES := 12
+# The router's result depends on its thread count, which is fixed here. At 12 threads it peaked at 44 GB and was
+# stopped by the kernel on a 47 GB machine.
+ROUTE_CORES := 8
 $(BUILD)/detail_route.odb: $(BUILD)/detail_route.md5 $(BUILD)/global_route.odb
 	openroad -no_init -threads $(ROUTE_CORES) -exit flow/scripts/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 \
 	  || (tail -20 $(LOGS)/detail_route.log; exit 1)
@@ -165,14 +166,16 @@ signoff: $(BUILD)/6_final.gds
 	@failed=0; \
 	signoff run signoff/pws.toml -j 8 --out $(SIGNOFF_OUT)/pws > $(LOGS)/signoff.log 2>&1 || failed=$$((failed + 1)); \
 	tail -n 40 $(LOGS)/signoff.log; \
-	$(MAKE) --no-print-directory handoff > $(LOGS)/handoff.out 2>&1 || { failed=$$((failed + 1)); echo "failed: handoff"; }; \
+	DB=$(BUILD)/6_final.odb HANDOFF=$(HANDOFF) LOGS=$(LOGS) THREADS=3 bash flow/scripts/handoff.sh > $(LOGS)/handoff.out 2>&1 \
+	  && cp $(BUILD)/6_final.gds $(HANDOFF)/pws.gds || { failed=$$((failed + 1)); echo "failed: handoff"; }; \
 	tail -n 12 $(LOGS)/handoff.out; \
 	bash tb/scan/run.sh $(BUILD)/6_final.v > $(LOGS)/scan.log 2>&1 || { failed=$$((failed + 1)); echo "failed: scan"; }; \
 	tail -n 20 $(LOGS)/scan.log; \
 	SLOW_SPEF=$(HANDOFF)/pws_slow.spef FAST_SPEF=$(HANDOFF)/pws_fast.spef CHECK_LOGS=$(LOGS)/checks \
 	  bash flow/checks/run.sh > $(LOGS)/checks.log 2>&1 || { failed=$$((failed + 1)); echo "failed: checks"; }; \
 	cat $(LOGS)/checks.log; \
-	$(MAKE) --no-print-directory xprop || failed=$$((failed + 1)); \
+	bash tb/xprop/run.sh > $(LOGS)/xprop.log 2>&1 || { failed=$$((failed + 1)); echo "failed: xprop"; }; \
+	tail -n 5 $(LOGS)/xprop.log; \
 	echo "$$failed failed"; \
 	[ $$failed -eq 0 ]
 

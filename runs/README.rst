@@ -45,9 +45,48 @@ fakeregfile macros' abstract, typical-only views, so they are estimates.
      - not routed
      - not routed
      - 17,047 cells, 5,992 macros
+   * - r04
+     - 9e53509
+     - detailed placement, planned bank order, scan lockup latch
+     - +2.1
+     - 0
+     - +6.4 (fast)
+     - not routed
+     - not routed
+     - 16,939 cells, 5,992 macros
+   * - r05
+     - 1b90e08
+     - clock trees, chains stitched by leaf, hold repair
+     - -34.5
+     - -1,868
+     - +8.0
+     - not routed
+     - not routed
+     - 6,106 hold buffers added (+1.9%)
+   * - r06
+     - 1b90e08
+     - global routing with slew and hold repair
+     - -76.9
+     - -10,402
+     - +8.9
+     - 0
+     - not routed
+     - 90 repair and 319 hold buffers added
+   * - r07
+     - 1b90e08
+     - detailed routing, first pass of 48 minutes, stopped by the kernel for memory in the second
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 45,462 after the first pass
+     - unchanged
 
 Records: r01 First synthesis at WINDOW_DEPTH 4, r02 Synthesis and floorplan at
-WINDOW_DEPTH 2, r03 Placement with timing repair at WINDOW_DEPTH 2.
+WINDOW_DEPTH 2, r03 Placement with timing repair at WINDOW_DEPTH 2, r04
+Placement with the planned bank order and the scan lockup latch, r05 Clock
+trees, r06 Global routing, r07 Detailed routing stopped by the kernel for
+memory. From r05 on, timing is with propagated clocks.
 
 Sign-off runs of the function checks (``signoff run signoff/pws.toml --only
 design,bench,coverage,mutants``) on the RTL of commit 425eb5f (depth 2): design,

@@ -3,7 +3,7 @@ read_db $::env(BUILD)/detail_route.odb
 source $platform/setRC.tcl
 
 # fill, after routing as the cells carry only the rails
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 check_power_grid -net VDD

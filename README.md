@@ -10,25 +10,28 @@ SRAM macros (16 `fakeregfile_64x64` grouping-table ways and 8
 
 ![Placed block, one colour per unit, macros in grey](runs/placed.png)
 
-The block is not signed off. It is placed, not yet routed; see the open items
-below.
+The block is not signed off. It is placed, its clock trees are built and it
+is globally routed without overflow; detailed routing, the GDS and the whole
+sign-off run are still open (see below). The picture shows the placement.
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | placed, WNS -2.3 ps, TNS -2.3 ps (estimate, ideal clocks) | r03, 425eb5f |
-| Setup / hold uncertainty | 35 ps / 8 ps | 35 ps / 8 ps in the constraints, passed by the early sign-off run | CI on a clean clone of ab60bd5 |
+| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | global route: WNS -76.9 ps, TNS -10.4 ns (estimate, propagated clocks) | r06, 1b90e08 |
+| Hold, both corners | not negative | global route: +8.9 ps (estimate) | r06, 1b90e08 |
+| Setup / hold uncertainty | 35 ps / 8 ps | 35 ps / 8 ps, and 155 ps / 128 ps on the crossings for the clk_axi window; passed by the early sign-off run | early run on r04's placement, 9e53509 |
 | Sustained intake, evenly hashed, 4 requests a line | at least 5 requests a cycle | 5.657 | bench `+test=workload`, 56995ac |
 | Request bound, capture to group update | within 6 cycles | 4 (update at C4), checked on every request | bench, all runs, 56995ac |
 | Walker completion to first requester | within 7 cycles | 5, 6 when held, checked on every completion | bench, all runs, 56995ac |
-| Standard cells | about 49,000 (plan) | 114,159 after synthesis, 118,857 placed | r02, r03 |
-| Utilization at the start | 48%, outline 1.2:1 | 47.97%, 241.866 x 201.690 um; 49.4% placed | r02, r03 |
-| SLVT share | at most 35% of cells | 20.2% of logic cells, placed | r03, 425eb5f |
-| Placed hold at the fast corner | not negative | +7.3 ps (estimate, ideal clocks) | r03, 425eb5f |
+| Standard cells | about 49,000 (plan) | 114,159 after synthesis, 117,351 placed; the clock trees and global routing added 6,106 and 319 hold buffers and 90 repair buffers | r02, r04, r05, r06 |
+| Utilization at the start | 48%, outline 1.2:1 | 47.97%, 241.866 x 201.690 um, fixed at RTL freeze | r02, 425eb5f |
+| SLVT share | at most 35% of cells | 20.6% of logic cells, placed | r04, 9e53509 |
+| Both clock trees at one insertion delay | equal | 423.1 ps and 412.2 ps mean at the slow corner (estimate); about 40 ps apart at the fast corner on a trial tree | r05, 1b90e08 |
 | Static IR drop | within 3% per rail | not measured yet | |
-| Reserved M7 tracks | no block shape | 1,260 tracks removed from routing, 3,432 M7 shapes clear of them after global placement (floorplan check) | CI on a clean clone of ab60bd5 |
-| Coverage, lines and branches | at least 90% | 100%, 100% | sign-off run on the RTL of 425eb5f |
+| Reserved M7 tracks | no block shape | 1,260 tracks obstructed, 3,432 M7 shapes clear of them after placement; global routing used 0.6% of the M7 left | r04, r06 |
+| Scan | 16 chains, shift at 100 MHz | 16 chains of 1,168 to 1,177 flops, one lockup latch; shift simulation passes on the placed and clock-tree netlists | r04, r05 |
+| Coverage, lines and branches | at least 90% | 100%, 100%, run in CI | sign-off run on the RTL of 425eb5f |
 | Mutants | 26 of 30, 14 of 20 in control | pass, 5 survivors listed | sign-off run on the RTL of 425eb5f |
 
 The planned size of 49,000 cells could not be met: the first synthesis gave
@@ -37,32 +40,54 @@ of 2 (runs r01 and r02). The specification's planned size is corrected to the
 synthesized count. The locked sign-off limit states 98,000 cells, twice the
 specification's figure, which the size check reads as the planned size.
 
+The RTL is frozen at commit 425eb5f. The outline, fixed at the freeze from its
+first synthesis (run r02), is 241.866 x 201.690 um (48,782 um2), with a core
+of 237.546 x 197.370 um at 47.97% utilization.
+
 ## Closed and open
 
-Closed: the specification, interface and review documents, the two protocol
-models, the RTL of every unit, the self-checking testbench with its reference
-model (eleven runs, all pass), coverage and mutants, the constraints of both
-modes, synthesis, floorplan, macro and pin placement, the power grid, the scan
-flop swap and placement with timing repair.
+Closed: the specification, interface, integration and review documents, the
+two protocol models, the RTL of every unit (frozen at 425eb5f), the
+self-checking testbench with its reference model (eleven runs, all pass),
+coverage and mutants in CI, the constraints of both modes, synthesis,
+floorplan, macro and pin placement, the power grid, scan insertion with 16
+chains and a lockup latch, placement, clock trees, global routing, and the
+stages and scripts for detailed routing, fill, GDS, hand-off views, the scan
+shift simulation and the project's own sign-off checks (`make signoff`).
 
-Open: clock trees, routing, GDS, the whole sign-off run, RTL freeze and the
-final outline, the scan shift simulation and the remaining own checks of
-`make signoff`. Mutant survivors: three in the allocator's matching (0, 16,
-103), which change only how many requests are captured a cycle and which the
-specification leaves free; one in the bank's head field (28), which only an
-assertion reads; one in the drain read guard (93), which no run reaches.
+Open:
+
+- Detailed routing of the full block has not finished. Its first pass left
+  45,462 violations after 48 minutes on 12 threads, and the kernel stopped it
+  at 45.5 GB early in the second pass (run r07). The stage now runs on 8
+  threads.
+- The GDS, the whole `signoff run signoff/pws.toml` in both modes, the
+  hand-off views on the routed database and the run time of `make signoff`.
+  The GDS stream-out was tried on the globally routed database only.
+- Setup: -76.9 ps at global route. The repair on the routed database by
+  threshold swaps is written but has not run on it.
+- 29 slew violations in the completion crossbar after global routing.
+- The clk_axi tree is balanced to clk's at the slow corner only, and reads
+  about 40 ps early at the fast corner on a trial tree.
+- Mutant survivors: three in the allocator's matching (0, 16, 103), which
+  change only how many requests are captured a cycle and which the
+  specification leaves free; one in the bank's head field (28), which only an
+  assertion reads; one in the drain read guard (93), which no run reaches.
 
 ## Use
 
 The project needs the installed tools `signoff` (the project's sign-off),
-OpenROAD with ORFS in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog and, for
-`make model`, the Debian package rumur.
+OpenROAD with ORFS in `$FLOW_HOME`, KLayout, Yosys, Verilator, Icarus Verilog
+and, for `make model`, the Debian package rumur.
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | `signoff run signoff/pws.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and the four-state run |
 | `make place` | synthesis, floorplan, macros, pins, power grid, global and detailed placement with timing repair |
+| `make cts`, `make route`, `make final` | clock trees with hold repair, global and detailed routing, the setup repair by threshold swaps, fill, the final database, DEF, netlist and GDS |
+| `make handoff` | the views for the top under `build/flow/handoff/`: GDS, LEF, netlists, Liberty and SPEF by corner, SDC by mode, pin order |
+| `make signoff` | everything above from a clean checkout, then `signoff run signoff/pws.toml`, the hand-off views, the scan shift simulation, the project's own checks and the four-state run |
 | `make model` | the Murphi models (outside CI) |
 
 Every stage writes a database under `build/flow/` and runs again only when the
@@ -71,9 +96,9 @@ content of its inputs changes.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/` | the testbench, reference model, macro simulation models and the four-state run |
+| `tb/` | the testbench, reference model, macro simulation models, the four-state run and the scan shift simulation |
 | `model/` | the Murphi models |
-| `flow/` | ORFS configuration, constraints by mode and the project's own stages |
-| `signoff/` | the sign-off configuration and its locked limits |
-| `doc/` | specification, interface, design review |
+| `flow/` | ORFS configuration, constraints by mode, the project's own stages and its own sign-off scripts (`flow/checks/`) |
+| `signoff/` | the sign-off configuration, its locked limits and the pending list |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run records and report excerpts |
