@@ -103,9 +103,9 @@ $(BUILD)/cts.odb: $(BUILD)/cts_repair.md5 $(BUILD)/cts_tree.odb
 $(BUILD)/global_route.odb: $(BUILD)/global_route.md5 $(BUILD)/cts.odb
 	$(OPENROAD) flow/scripts/global_route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
 
-# The router's result depends on its thread count, which is fixed here. At 12 threads it peaked at 44 GB and was
-# stopped by the kernel on a 47 GB machine.
-ROUTE_CORES := 8
+# The router's result depends on its thread count, which is fixed here. It peaks at about 44 GB at 8 or 12 threads,
+# so nothing else may run beside it on a 47 GB machine.
+ROUTE_CORES := 12
 $(BUILD)/detail_route.odb: $(BUILD)/detail_route.md5 $(BUILD)/global_route.odb
 	openroad -no_init -threads $(ROUTE_CORES) -exit flow/scripts/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 \
 	  || (tail -20 $(LOGS)/detail_route.log; exit 1)

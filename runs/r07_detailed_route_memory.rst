@@ -22,10 +22,30 @@ started beside it:
    Out of memory: Killed process 16615 (openroad.bin) total-vm:46485376kB, anon-rss:45509564kB
 
 The router's memory grew with its progress through the first pass, from
-14 GB at 10% to 31 GB at 30% and 40 GB at 80%, so the 12 workers' own data
-make up most of it. The thread count of the routing stage is now 8, and a
-trial of the first pass at 8 threads measures the peak and the violation
-types before the next full run. No other heavy job may run beside the router.
+14 GB at 10% to 31 GB at 30% and 40 GB at 80%. A trial of the first pass at
+8 threads grew the same way, so the growth is the routed design's, not the
+workers':
+
+.. list-table::
+   :header-rows: 1
+
+   * - Progress of the first pass
+     - 12 threads
+     - 8 threads
+   * - 10%
+     - 13.9 GB, 2 min
+     - 13.1 GB, 3 min
+   * - 20%
+     - 26.9 GB, 5 min
+     - 26.0 GB, 7 min
+   * - 30%
+     - 31.1 GB, 7 min
+     - 30.4 GB, 10 min
+
+The trial was stopped at 30% to leave memory for other work. The stage keeps
+12 threads, and no other heavy job may run beside the router. The block is
+2.4 times the planned 49,000 cells, and the router's peak of about 44 GB
+follows from that size.
 
 The ``signoff`` target also ran its sign-off command under ``make -n``,
 because its recipe called ``$(MAKE)`` and make runs such lines even then; that

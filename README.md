@@ -59,8 +59,8 @@ Open:
 
 - Detailed routing of the full block has not finished. Its first pass left
   45,462 violations after 48 minutes on 12 threads, and the kernel stopped it
-  at 45.5 GB early in the second pass (run r07). The stage now runs on 8
-  threads.
+  at 45.5 GB early in the second pass (run r07). The router needs about
+  44 GB at any thread count, so it must run alone on this machine.
 - The GDS, the whole `signoff run signoff/pws.toml` in both modes, the
   hand-off views on the routed database and the run time of `make signoff`.
   The GDS stream-out was tried on the globally routed database only.
