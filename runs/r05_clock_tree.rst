@@ -71,8 +71,21 @@ the stage repairs hold alone and setup is left to the routed database.
      - 423.1 / 412.2
 
 The figures rest on the register files' abstract, typical-only views and are
-estimates. Ten BUFx4 at the root of ``clk_axi`` balanced the trees at the slow
-corner only. On a trial tree the port registers' mean insertion of
-``clk_axi`` was 19.6 ps under that of ``clk`` at the slow corner and 41.1 ps
-under at the fast corner, since the buffer string scales with the corner
-unlike the tree's wires. That is an open item.
+estimates. Ten BUFx4 at the root of ``clk_axi`` balanced the means of all
+registers at the slow corner. The project's own insertion check
+(``flow/checks/run.sh clock_insertion``) on this database, with placement
+parasitics, measures the port registers and fails its 10 ps limit:
+
+.. code-block:: text
+
+   slow  clk_axi     68 port registers  insertion min  395.1  mean  402.2  max  418.1 ps  skew  23.0 ps
+   slow  mean insertion, clk_axi minus clk: -25.9 ps
+   fast  clk       3672 port registers  insertion min  266.5  mean  286.9  max  309.1 ps  skew  42.6 ps
+   fast  clk_axi     68 port registers  insertion min  239.2  mean  244.9  max  260.3 ps  skew  21.1 ps
+   fast  mean insertion, clk_axi minus clk: -42.0 ps
+
+A string of small buffers scales with the corner more than the tree, whose
+stages drive long wires, so no count of BUFx4 meets both corners. The delay
+at the root has to be built from stages like the tree's, and balanced on the
+port registers at both corners. That is an open item. The same run gave an
+SLVT share of 19.2% of 128,509 standard cells and a utilization of 52.0%.

@@ -26,8 +26,8 @@ sign-off run are still open (see below). The picture shows the placement.
 | Walker completion to first requester | within 7 cycles | 5, 6 when held, checked on every completion | bench, all runs, 56995ac |
 | Standard cells | about 49,000 (plan) | 114,159 after synthesis, 117,351 placed; the clock trees and global routing added 6,106 and 319 hold buffers and 90 repair buffers | r02, r04, r05, r06 |
 | Utilization at the start | 48%, outline 1.2:1 | 47.97%, 241.866 x 201.690 um, fixed at RTL freeze | r02, 425eb5f |
-| SLVT share | at most 35% of cells | 20.6% of logic cells, placed | r04, 9e53509 |
-| Both clock trees at one insertion delay | equal | 423.1 ps and 412.2 ps mean at the slow corner (estimate); about 40 ps apart at the fast corner on a trial tree | r05, 1b90e08 |
+| SLVT share | at most 35% of cells | 19.2% of 128,509 standard cells after clock trees (own check) | r05, 1b90e08 |
+| Both clock trees at one insertion delay | equal (own check: within 10 ps at each corner) | port registers: clk_axi 25.9 ps early at the slow corner and 42.0 ps early at the fast corner (estimate); fails | r05, 1b90e08 |
 | Static IR drop | within 3% per rail | not measured yet | |
 | Reserved M7 tracks | no block shape | 1,260 tracks obstructed, 3,432 M7 shapes clear of them after placement; global routing used 0.6% of the M7 left | r04, r06 |
 | Scan | 16 chains, shift at 100 MHz | 16 chains of 1,168 to 1,177 flops, one lockup latch; shift simulation passes on the placed and clock-tree netlists | r04, r05 |
@@ -67,8 +67,9 @@ Open:
 - Setup: -76.9 ps at global route. The repair on the routed database by
   threshold swaps is written but has not run on it.
 - 29 slew violations in the completion crossbar after global routing.
-- The clk_axi tree is balanced to clk's at the slow corner only, and reads
-  about 40 ps early at the fast corner on a trial tree.
+- The clk_axi tree is balanced on all registers at the slow corner only. At
+  the port registers it reads 25.9 ps early at the slow corner and 42.0 ps
+  early at the fast one, which fails the project's own 10 ps check.
 - Mutant survivors: three in the allocator's matching (0, 16, 103), which
   change only how many requests are captured a cycle and which the
   specification leaves free; one in the bank's head field (28), which only an
