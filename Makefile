@@ -37,6 +37,7 @@ cts_inputs := flow/scripts/cts.tcl flow/scripts/macro_clocks.tcl flow/scripts/sc
 cts_repair_inputs := flow/scripts/cts_repair.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
 global_route_inputs := flow/scripts/global_route.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
 detail_route_inputs := flow/scripts/detail_route.tcl
+eco_inputs := flow/scripts/eco_vt_swap.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
 finish_inputs := flow/scripts/finish.tcl
 
 previous_floorplan := synth
@@ -50,9 +51,10 @@ previous_cts := detail_place
 previous_cts_repair := cts
 previous_global_route := cts_repair
 previous_detail_route := global_route
-previous_finish := detail_route
+previous_eco := detail_route
+previous_finish := eco
 
-.PHONY: synth floorplan place cts route final handoff signoff ci-flow ci ci-function ci-early xprop picture model clean FORCE
+.PHONY: synth floorplan place cts route eco final handoff signoff ci-flow ci ci-function ci-early xprop picture model clean FORCE
 .SECONDEXPANSION:
 
 synth: $(NETLIST)
@@ -60,6 +62,7 @@ floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/placed.odb $(REPORTS)/place.rpt
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/detail_route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/6_final.gds
 
 # A stamp holds the checksums of a stage's inputs and its previous stage's stamp. It is rewritten only when that
@@ -110,9 +113,14 @@ $(BUILD)/detail_route.odb: $(BUILD)/detail_route.md5 $(BUILD)/global_route.odb
 	openroad -no_init -threads $(ROUTE_CORES) -exit flow/scripts/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 \
 	  || (tail -20 $(LOGS)/detail_route.log; exit 1)
 
+# setup repair on the routed database by threshold swaps, which move no cell and no wire
+$(BUILD)/eco.odb: $(BUILD)/eco.md5 $(BUILD)/detail_route.odb
+	$(OPENROAD) flow/scripts/eco_vt_swap.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
+	cat $(REPORTS)/eco.rpt
+
 # the flow's own stream-out merges the cells' layouts into the routed DEF, and the register files have none
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/pws/base
-$(BUILD)/6_final.gds: $(BUILD)/finish.md5 $(BUILD)/detail_route.odb
+$(BUILD)/6_final.gds: $(BUILD)/finish.md5 $(BUILD)/eco.odb
 	FINAL_DEF=$(ORFS_RESULTS)/6_final.def $(OPENROAD) flow/scripts/finish.tcl > $(LOGS)/finish.log 2>&1 \
 	  || (tail -20 $(LOGS)/finish.log; exit 1)
 	cp $(ORFS_RESULTS)/6_final.def $(BUILD)/6_final.def

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/scripts/libraries.tcl
-read_db $::env(BUILD)/detail_route.odb
+read_db $::env(BUILD)/eco.odb
 source $platform/setRC.tcl
 
 # fill, after routing as the cells carry only the rails

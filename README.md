@@ -31,8 +31,8 @@ sign-off run are still open (see below). The picture shows the placement.
 | Static IR drop | within 3% per rail | not measured yet | |
 | Reserved M7 tracks | no block shape | 1,260 tracks obstructed, 3,432 M7 shapes clear of them after placement; global routing used 0.6% of the M7 left | r04, r06 |
 | Scan | 16 chains, shift at 100 MHz | 16 chains of 1,168 to 1,177 flops, one lockup latch; shift simulation passes on the placed and clock-tree netlists | r04, r05 |
-| Coverage, lines and branches | at least 90% | 100%, 100%, run in CI | sign-off run on the RTL of 425eb5f |
-| Mutants | 26 of 30, 14 of 20 in control | pass, 5 survivors listed | sign-off run on the RTL of 425eb5f |
+| Coverage, lines and branches | at least 90% | 100%, 100%, run in CI | CI on a clean clone of f14e45c |
+| Mutants | 26 of 30, 14 of 20 in control | pass, 5 survivors listed | CI on a clean clone of f14e45c |
 
 The planned size of 49,000 cells could not be met: the first synthesis gave
 123,036 cells at `WINDOW_DEPTH` 4 and 114,159 at the smallest accepted depth
