@@ -81,12 +81,22 @@ fakeregfile macros' abstract, typical-only views, so they are estimates.
      - 0
      - 45,462 after the first pass
      - unchanged
+   * - r08
+     - f178a41
+     - threshold swaps on the clock-tree database, trial
+     - +0.1
+     - 0
+     - +8.0
+     - not routed
+     - not routed
+     - 157 cells swapped to SLVT, no area change
 
 Records: r01 First synthesis at WINDOW_DEPTH 4, r02 Synthesis and floorplan at
 WINDOW_DEPTH 2, r03 Placement with timing repair at WINDOW_DEPTH 2, r04
 Placement with the planned bank order and the scan lockup latch, r05 Clock
 trees, r06 Global routing, r07 Detailed routing stopped by the kernel for
-memory. From r05 on, timing is with propagated clocks.
+memory, r08 Setup repair by threshold swaps, trial on the clock-tree
+database. From r05 on, timing is with propagated clocks.
 
 Sign-off runs of the function checks (``signoff run signoff/pws.toml --only
 design,bench,coverage,mutants``) on the RTL of commit 425eb5f (depth 2): design,

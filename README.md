@@ -64,8 +64,9 @@ Open:
 - The GDS, the whole `signoff run signoff/pws.toml` in both modes, the
   hand-off views on the routed database and the run time of `make signoff`.
   The GDS stream-out was tried on the globally routed database only.
-- Setup: -76.9 ps at global route. The repair on the routed database by
-  threshold swaps is written but has not run on it.
+- Setup: -76.9 ps at global route. The repair by threshold swaps, which
+  took the clock-tree database from -34.5 ps to +0.1 ps with 157 swaps
+  (run r08, placement parasitics), has not run on a routed database.
 - 29 slew violations in the completion crossbar after global routing.
 - The clk_axi tree is balanced on all registers at the slow corner only. At
   the port registers it reads 25.9 ps early at the slow corner and 42.0 ps
@@ -86,7 +87,7 @@ and, for `make model`, the Debian package rumur.
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | `signoff run signoff/pws.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and the four-state run |
 | `make place` | synthesis, floorplan, macros, pins, power grid, global and detailed placement with timing repair |
-| `make cts`, `make route`, `make final` | clock trees with hold repair, global and detailed routing, the setup repair by threshold swaps, fill, the final database, DEF, netlist and GDS |
+| `make cts`, `make route`, `make eco`, `make final` | clock trees with hold repair, global and detailed routing, the setup repair by threshold swaps, fill, the final database, DEF, netlist and GDS |
 | `make handoff` | the views for the top under `build/flow/handoff/`: GDS, LEF, netlists, Liberty and SPEF by corner, SDC by mode, pin order |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/pws.toml`, the hand-off views, the scan shift simulation, the project's own checks and the four-state run |
 | `make model` | the Murphi models (outside CI) |
