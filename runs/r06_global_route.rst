@@ -46,4 +46,8 @@ Setup at global route reads worse than after extraction on this kit, and it
 rests on the register files' abstract, typical-only views, so all figures are
 estimates. Detailed routing was started from this database with setup open,
 to be repaired on the routed database by threshold swaps, which move no cell.
-The remaining slew violations are an open item for that repair.
+A second ``repair_design`` on this database, with incremental routing around
+it, found 22 slew violations, inserted 2 buffers and left 21, so the
+violations are not a matter of running the repair again. Their cause, in the
+completion crossbar's long wires from the banks or in its cells, is not found
+yet, and they stay an open item.
