@@ -89,3 +89,24 @@ stages drive long wires, so no count of BUFx4 meets both corners. The delay
 at the root has to be built from stages like the tree's, and balanced on the
 port registers at both corners. That is an open item. The same run gave an
 SLVT share of 19.2% of 128,509 standard cells and a utilization of 52.0%.
+
+Scan shift on the clock-tree netlist
+------------------------------------
+
+``tb/scan/run.sh`` on the netlist of this database, after the chains were
+stitched again and hold was repaired, fails. The trace finds all 16 chains
+whole (1,168 to 1,177 flops, one lockup latch), but the simulation does not
+shift them as traced:
+
+.. code-block:: text
+
+   verilator  late  chain  3  length  1177  marker     8  2403 bits  FAIL  marker length 8 against traced 1177
+   icarus     late  chain  1  length  1177  marker    63  2403 bits  FAIL  1176 unknown bits
+   icarus     late  chain  2  length  1177  marker  1174  0 bits  FAIL  output x after the flush
+   icarus     late  chain  3  length  1177  marker     8  0 bits  FAIL  output x after the flush
+
+The same simulation passed on a trial tree before the chains were stitched
+again and before hold repair. The cause, in the new stitching, the hold
+buffers or the simulation's models, is not found yet. It is an open item and
+a pending row.
+
