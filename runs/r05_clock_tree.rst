@@ -105,8 +105,19 @@ shift them as traced:
    icarus     late  chain  2  length  1177  marker  1174  0 bits  FAIL  output x after the flush
    icarus     late  chain  3  length  1177  marker     8  0 bits  FAIL  output x after the flush
 
-The same simulation passed on a trial tree before the chains were stitched
-again and before hold repair. The cause, in the new stitching, the hold
-buffers or the simulation's models, is not found yet. It is an open item and
-a pending row.
+The netlist drove ``scan_out[1]`` to ``scan_out[4]`` twice. The placement's
+repair had buffered those ports' nets, which then carried the ports' names,
+and the stitching after the tree moved each port to its chain's new last flop
+and left the old net with the port's name:
+
+.. code-block:: text
+
+   BUFx2_ASAP7_75t_SL \u_bank[0].u_bank/u_pipe/load_slew934  (.A(scan_out[3]),
+       .Y(scan_out[3]));
+   assign scan_out[3] = \u_bank[0].u_bank/u_pipe/_0118_ ;
+
+The stitching script now renames such a net (``scan_tail_N``). With the four
+nets renamed on this database the simulation passes on all 16 chains in
+Verilator (157 s). The database itself predates the fix, so the clock-tree
+stage must run again before routing.
 

@@ -71,7 +71,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
 
   # stitch again
+  # The port's old net may carry the port's name once the placement's repair has buffered it, and a netlist would
+  # then drive the port from two nets of one name, so that net is renamed.
   $out_port disconnect
+  if {[$end getName] eq [$out_port getName]} {
+    $end rename "scan_tail_$chain"
+  }
   set net [$in_port getNet]
   foreach element $order {
     set pin [$element findITerm [expr {[string match DLL* [[$element getMaster] getName]] ? "D" : "SI"}]]

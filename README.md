@@ -30,7 +30,7 @@ sign-off run are still open (see below). The picture shows the placement.
 | Both clock trees at one insertion delay | equal (own check: within 10 ps at each corner) | port registers: clk_axi 25.9 ps early at the slow corner and 42.0 ps early at the fast corner (estimate); fails | r05, 1b90e08 |
 | Static IR drop | within 3% per rail | not measured yet | |
 | Reserved M7 tracks | no block shape | 1,260 tracks obstructed, 3,432 M7 shapes clear of them after placement; global routing used 0.6% of the M7 left | r04, r06 |
-| Scan | 16 chains, shift at 100 MHz | 16 chains of 1,168 to 1,177 flops, one lockup latch; the shift simulation passes on the placed netlist and fails on chains 1 to 3 of the clock-tree netlist | r04, r05 |
+| Scan | 16 chains, shift at 100 MHz | 16 chains of 1,168 to 1,177 flops, one lockup latch; the shift simulation passes on the placed netlist, and on the clock-tree netlist once four port nets were renamed | r04, r05 |
 | Coverage, lines and branches | at least 90% | 100%, 100%, run in CI | CI on a clean clone of f14e45c |
 | Mutants | 26 of 30, 14 of 20 in control | pass, 5 survivors listed | CI on a clean clone of f14e45c |
 
@@ -68,10 +68,10 @@ Open:
   took the clock-tree database from -34.5 ps to +0.1 ps with 157 swaps
   (run r08, placement parasitics), has not run on a routed database.
 - 29 slew violations in the completion crossbar after global routing.
-- The scan shift simulation fails on the clock-tree netlist, after the
-  chains were stitched again by leaf and hold was repaired: chain 3 shifts
-  as if 8 flops long, and the four-state run shows unknown bits on chains 1
-  to 3 (run r05). The trace finds every chain whole; the cause is not found.
+- The clock-tree database of r05 drives four scan outputs from two nets
+  each, left by the stitching after the tree. The script is fixed and the
+  shift simulation passes with the fix applied, but the clock-tree stage and
+  global routing must run again before detailed routing.
 - The clk_axi tree is balanced on all registers at the slow corner only. At
   the port registers it reads 25.9 ps early at the slow corner and 42.0 ps
   early at the fast one, which fails the project's own 10 ps check.
