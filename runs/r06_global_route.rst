@@ -22,11 +22,11 @@ pin access.
 There is no overflow on any layer. The repair resized 36 cells and added 90
 buffers for 87 slew violations, and 319 hold buffers. After the incremental
 routing, 29 driver pins in the completion crossbar still exceed the 320 ps
-slew limit, by up to 30.5 ps:
+slew limit, by up to 39.3 ps:
 
 .. code-block:: text
 
-   u_cpl_xbar/_6607_/Y                   320.00  350.52  -30.52 (VIOLATED)
+   u_cpl_xbar/_6610_/Y                   320.00  359.25  -39.25 (VIOLATED)
 
 .. list-table::
    :header-rows: 1

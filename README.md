@@ -24,13 +24,13 @@ sign-off run are still open (see below). The picture shows the placement.
 | Sustained intake, evenly hashed, 4 requests a line | at least 5 requests a cycle | 5.657 | bench `+test=workload`, 56995ac |
 | Request bound, capture to group update | within 6 cycles | 4 (update at C4), checked on every request | bench, all runs, 56995ac |
 | Walker completion to first requester | within 7 cycles | 5, 6 when held, checked on every completion | bench, all runs, 56995ac |
-| Standard cells | about 49,000 (plan) | 114,159 after synthesis, 117,351 placed; the clock trees and global routing added 6,106 and 319 hold buffers and 90 repair buffers | r02, r04, r05, r06 |
+| Standard cells | about 49,000 (plan) | 114,159 after synthesis, 117,351 placed; the clock trees and global routing added 6,106 and 319 hold buffers and 90 repair buffers | r02 on 425eb5f, r04 on 9e53509, r05 and r06 on 1b90e08 |
 | Utilization at the start | 48%, outline 1.2:1 | 47.97%, 241.866 x 201.690 um, fixed at RTL freeze | r02, 425eb5f |
 | SLVT share | at most 35% of cells | 19.2% of 128,509 standard cells after clock trees (own check) | r05, 1b90e08 |
 | Both clock trees at one insertion delay | equal (own check: within 10 ps at each corner) | port registers: clk_axi 25.9 ps early at the slow corner and 42.0 ps early at the fast corner (estimate); fails | r05, 1b90e08 |
-| Static IR drop | within 3% per rail | not measured yet | |
-| Reserved M7 tracks | no block shape | 1,260 tracks obstructed, 3,432 M7 shapes clear of them after placement; global routing used 0.6% of the M7 left | r04, r06 |
-| Scan | 16 chains, shift at 100 MHz | 16 chains of 1,168 to 1,177 flops, one lockup latch; the shift simulation passes on the placed netlist, and on the clock-tree netlist once four port nets were renamed | r04, r05 |
+| Static IR drop | within 3% per rail | not measured yet: no routed database | none |
+| Reserved M7 tracks | no block shape | 1,260 tracks obstructed, 3,432 M7 shapes clear of them after placement; global routing used 0.6% of the M7 left | r04 on 9e53509, r06 on 1b90e08 |
+| Scan | 16 chains, shift at 100 MHz | 16 chains of 1,168 to 1,177 flops, one lockup latch; the shift simulation passes on the placed netlist, and on the clock-tree netlist once four port nets were renamed | r04 on 9e53509, r05 on 1b90e08 with the fix of 4e91150 |
 | Coverage, lines and branches | at least 90% | 100%, 100%, run in CI | CI on a clean clone of f14e45c |
 | Mutants | 26 of 30, 14 of 20 in control | pass, 5 survivors listed | CI on a clean clone of f14e45c |
 
