@@ -169,10 +169,12 @@ handoff: $(BUILD)/6_final.gds
 	cp $(BUILD)/6_final.gds $(HANDOFF)/pws.gds
 
 # sign-off of the routed block and the project's own checks, each run even when an earlier one fails
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures)
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/6_final.gds
 	@mkdir -p $(LOGS)
 	@failed=0; \
-	signoff run signoff/pws.toml -j 8 --out $(SIGNOFF_OUT)/pws > $(LOGS)/signoff.log 2>&1 || failed=$$((failed + 1)); \
+	signoff run signoff/pws.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pws > $(LOGS)/signoff.log 2>&1 || failed=$$((failed + 1)); \
 	tail -n 40 $(LOGS)/signoff.log; \
 	DB=$(BUILD)/6_final.odb HANDOFF=$(HANDOFF) LOGS=$(LOGS) THREADS=3 bash flow/scripts/handoff.sh > $(LOGS)/handoff.out 2>&1 \
 	  && cp $(BUILD)/6_final.gds $(HANDOFF)/pws.gds || { failed=$$((failed + 1)); echo "failed: handoff"; }; \
