@@ -37,7 +37,7 @@ cts_inputs := flow/scripts/cts.tcl flow/scripts/macro_clocks.tcl flow/scripts/sc
 cts_repair_inputs := flow/scripts/cts_repair.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
 global_route_inputs := flow/scripts/global_route.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
 detail_route_inputs := flow/scripts/detail_route.tcl
-eco_inputs := flow/scripts/eco_vt_swap.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
+eco_inputs := flow/scripts/eco_vt_swap.tcl flow/scripts/eco_apply.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
 finish_inputs := flow/scripts/finish.tcl
 
 previous_floorplan := synth
@@ -116,6 +116,8 @@ $(BUILD)/detail_route.odb: $(BUILD)/detail_route.md5 $(BUILD)/global_route.odb
 # setup repair on the routed database by threshold swaps, which move no cell and no wire
 $(BUILD)/eco.odb: $(BUILD)/eco.md5 $(BUILD)/detail_route.odb
 	$(OPENROAD) flow/scripts/eco_vt_swap.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
+	$(OPENROAD) flow/scripts/eco_apply.tcl > $(LOGS)/eco_apply.log 2>&1 || (tail -20 $(LOGS)/eco_apply.log; exit 1)
+	tail -n 1 $(LOGS)/eco_apply.log
 	cat $(REPORTS)/eco.rpt
 
 # the flow's own stream-out merges the cells' layouts into the routed DEF, and the register files have none
