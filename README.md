@@ -32,7 +32,7 @@ sign-off run are still open (see below). The picture shows the placement.
 | Reserved M7 tracks | no block shape | 1,260 tracks obstructed, 3,432 M7 shapes clear of them after placement; global routing used 0.6% of the M7 left | r04 on 9e53509, r06 on 1b90e08 |
 | Scan | 16 chains, shift at 100 MHz | 16 chains of 1,168 to 1,177 flops, one lockup latch; the shift simulation passes on the placed netlist, and on the clock-tree netlist once four port nets were renamed | r04 on 9e53509, r05 on 1b90e08 with the fix of 4e91150 |
 | Coverage, lines and branches | at least 90% | 100%, 100%, run in CI | CI on a clean clone of f14e45c |
-| Mutants | 26 of 30, 14 of 20 in control | pass, 5 survivors listed | CI on a clean clone of f14e45c |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; survivors 28 and 93 are equivalent (Verification, section Equivalent survivors) | `signoff run --only mutants -j 2` on f516287 |
 
 The planned size of 49,000 cells could not be met: the first synthesis gave
 123,036 cells at `WINDOW_DEPTH` 4 and 114,159 at the smallest accepted depth
@@ -46,10 +46,10 @@ of 237.546 x 197.370 um at 47.97% utilization.
 
 ## Closed and open
 
-Closed: the specification, interface, integration and review documents, the
-two protocol models, the RTL of every unit (frozen at 425eb5f), the
-self-checking testbench with its reference model (eleven runs, all pass),
-coverage and mutants in CI, the constraints of both modes, synthesis,
+Closed: the specification, interface, integration, review and verification
+documents, the two protocol models, the RTL of every unit (frozen at
+425eb5f), the self-checking testbench with its reference model (twelve runs,
+all pass), coverage and mutants in CI, the constraints of both modes, synthesis,
 floorplan, macro and pin placement, the power grid, scan insertion with 16
 chains and a lockup latch, placement, clock trees, global routing, and the
 stages and scripts for detailed routing, fill, GDS, hand-off views, the scan
@@ -75,10 +75,6 @@ Open:
 - The clk_axi tree is balanced on all registers at the slow corner only. At
   the port registers it reads 25.9 ps early at the slow corner and 42.0 ps
   early at the fast one, which fails the project's own 10 ps check.
-- Mutant survivors: three in the allocator's matching (0, 16, 103), which
-  change only how many requests are captured a cycle and which the
-  specification leaves free; one in the bank's head field (28), which only an
-  assertion reads; one in the drain read guard (93), which no run reaches.
 
 ## Use
 
@@ -106,5 +102,5 @@ content of its inputs changes.
 | `model/` | the Murphi models |
 | `flow/` | ORFS configuration, constraints by mode, the project's own stages and its own sign-off scripts (`flow/checks/`) |
 | `signoff/` | the sign-off configuration, its locked limits and the pending list |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | run records and report excerpts |
