@@ -23,8 +23,9 @@ ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk 
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := flow/constraints/func.sdc flow/constraints/flow.sdc
 
-# inputs of each stage, whose content decides whether it runs again
-synth_inputs := design.json $(DESIGN_FILES) flow/config.mk
+# inputs of each stage, whose content decides whether it runs again (synthesis reads only the file list of
+# design.json, whose names and order the checksums of the files carry)
+synth_inputs := $(DESIGN_FILES) flow/config.mk
 floorplan_inputs := flow/scripts/floorplan.tcl flow/scripts/libraries.tcl
 macros_inputs := flow/scripts/macros.tcl flow/scripts/floorplan_plan.tcl
 pins_inputs := flow/scripts/pins.tcl flow/scripts/floorplan_plan.tcl
