@@ -55,7 +55,7 @@ previous_detail_route := global_route
 previous_eco := detail_route
 previous_finish := eco
 
-.PHONY: synth floorplan place cts route eco final handoff signoff ci-flow ci ci-function ci-early xprop picture model clean FORCE
+.PHONY: synth floorplan place cts route eco final handoff signoff ci-flow ci ci-function ci-early xprop picture routed-picture model clean FORCE
 .SECONDEXPANSION:
 
 synth: $(NETLIST)
@@ -196,6 +196,10 @@ signoff: $(BUILD)/6_final.gds
 picture: $(BUILD)/placed.odb
 	DB=$(BUILD)/placed.odb BOXES=$(BUILD)/placed_boxes.txt $(OPENROAD) flow/scripts/dump_layout.tcl > $(LOGS)/picture.log 2>&1
 	$${PYTHON_EXE:-python3} flow/scripts/layout_picture.py $(BUILD)/placed_boxes.txt runs/placed.png
+
+# layout picture of the routed block, metal layers from the GDS
+routed-picture: $(BUILD)/6_final.gds
+	$${PYTHON_EXE:-python3} flow/scripts/gds_picture.py $(BUILD)/6_final.gds runs/routed.png
 
 model:
 	bash model/run_models.sh

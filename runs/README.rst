@@ -90,13 +90,25 @@ fakeregfile macros' abstract, typical-only views, so they are estimates.
      - not routed
      - not routed
      - 157 cells swapped to SLVT, no area change
+   * - r09
+     - 86fb2e1
+     - detailed routing, threshold swaps on the routed database, GDS, whole sign-off run
+     - -32.6 (sign-off, SS)
+     - -275.8
+     - -2.9 (FF)
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 18,292 cells, 684 swaps to SLVT
 
 Records: r01 First synthesis at WINDOW_DEPTH 4, r02 Synthesis and floorplan at
 WINDOW_DEPTH 2, r03 Placement with timing repair at WINDOW_DEPTH 2, r04
 Placement with the planned bank order and the scan lockup latch, r05 Clock
 trees, r06 Global routing, r07 Detailed routing stopped by the kernel for
 memory, r08 Setup repair by threshold swaps, trial on the clock-tree
-database. From r05 on, timing is with propagated clocks.
+database, r09 Routed block and the whole sign-off run. From r05 on, timing is with propagated clocks.
+
+From r09 on, timing is from sign-off's own extraction and run; the
+register files' paths still rest on their typical-only views.
 
 Sign-off runs of the function checks (``signoff run signoff/pws.toml --only
 design,bench,coverage,mutants``) on the RTL of commit 425eb5f (depth 2): design,

@@ -8,31 +8,36 @@ member of its group. It is one flat ASAP7 block clocked at 900 MHz, with 24
 SRAM macros (16 `fakeregfile_64x64` grouping-table ways and 8
 `fakeregfile_128x64` walk queues). The chip carries two copies.
 
-![Placed block, one colour per unit, macros in grey](runs/placed.png)
+![Routed block, metal layers M2 to M7 from the GDS; the register files have no layout and show empty](runs/routed.png)
 
-The block is not signed off. It is placed, its clock trees are built and it
-is globally routed without overflow; detailed routing, the GDS and the whole
-sign-off run are still open (see below). The picture shows the placement.
+The block is routed and streamed to GDS, and the whole sign-off run has been
+made on it (run r09): 25 checks pass, and slack, clocks and electrical fail.
+The misses are 33 setup endpoints at -32.6 ps, two register-file inputs at
+-2.9 ps of hold, 130 slew violations, 266 unbuffered ports and nine clock
+pins 6.3 ps over the clock slew limit. Each stands in `signoff/pending` with
+its cause. The block is not signed off.
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | global route: WNS -76.9 ps, TNS -10.4 ns (estimate, propagated clocks) | r06, 1b90e08 |
-| Hold, both corners | not negative | global route: +8.9 ps (estimate) | r06, 1b90e08 |
+| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | sign-off, func: setup WNS -32.6 ps at SS on 33 endpoints (TNS -275.8 ps), +239.4 ps at TT, +322.5 ps at FF; shift: +4.81 ns; fails | r09, 86fb2e1 |
+| Hold, every corner | not negative | sign-off, both modes: +12.6 ps at SS, +9.0 ps at TT, -2.9 ps at FF on two register-file inputs; fails | r09, 86fb2e1 |
 | Setup / hold uncertainty | 35 ps / 8 ps | 35 ps / 8 ps, and 155 ps / 128 ps on the crossings for the clk_axi window; passed by the early sign-off run | early run on r04's placement, 9e53509 |
 | Sustained intake, evenly hashed, 4 requests a line | at least 5 requests a cycle | 5.657 | bench `+test=workload`, 56995ac |
 | Request bound, capture to group update | within 6 cycles | 4 (update at C4), checked on every request | bench, all runs, 56995ac |
 | Walker completion to first requester | within 7 cycles | 5, 6 when held, checked on every completion | bench, all runs, 56995ac |
-| Standard cells | about 49,000 (plan) | 114,159 after synthesis, 117,351 placed; the clock trees and global routing added 6,106 and 319 hold buffers and 90 repair buffers | r02 on 425eb5f, r04 on 9e53509, r05 and r06 on 1b90e08 |
+| Standard cells | about 49,000 (plan) | 114,135 after synthesis, 117,351 placed, 128,918 at sign-off after clock trees, hold repair and routing | r09, 86fb2e1 |
 | Utilization at the start | 48%, outline 1.2:1 | 47.97%, 241.866 x 201.690 um, fixed at RTL freeze | r02, 425eb5f |
-| SLVT share | at most 35% of cells | 19.2% of 128,509 standard cells after clock trees (own check) | r05, 1b90e08 |
-| Both clock trees at one insertion delay | equal (own check: within 10 ps at each corner) | port registers: clk_axi 25.9 ps early at the slow corner and 42.0 ps early at the fast corner (estimate); fails | r05, 1b90e08 |
-| Static IR drop | within 3% per rail | not measured yet: no routed database | none |
-| Reserved M7 tracks | no block shape | 1,260 tracks obstructed, 3,432 M7 shapes clear of them after placement; global routing used 0.6% of the M7 left | r04 on 9e53509, r06 on 1b90e08 |
-| Scan | 16 chains, shift at 100 MHz | 16 chains of 1,168 to 1,177 flops, one lockup latch; the shift simulation passes on the placed netlist, and on the clock-tree netlist once four port nets were renamed | r04 on 9e53509, r05 on 1b90e08 with the fix of 4e91150 |
-| Coverage, lines and branches | at least 90% | 100%, 100%, run in CI | CI on a clean clone of f14e45c |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; survivors 28 and 93 are equivalent (Verification, section Equivalent survivors) | `signoff run --only mutants -j 2` on f516287 |
+| SLVT share | at most 35% of cells | 19.7% of 128,918 standard cells after the threshold swaps (own check) | r09, 86fb2e1 |
+| Both clock trees at one insertion delay | equal (own check: within 10 ps at each corner) | port registers, clk_axi minus clk: +5.6 ps at the slow corner, -5.2 ps at the fast corner, extracted (own check); sign-off reads 367.0 and 368.1 ps at SS | r09, 86fb2e1 |
+| Static IR drop | within 3% per rail | VDD 2.52% (15.9 mV), VSS 2.42% at SS, 2 mW a register file (estimate) | r09, 86fb2e1 |
+| Reserved M7 tracks | no block shape | 3,911 M7 shapes clear of the 1,260 reserved tracks in the routed database (own check) | r09, 86fb2e1 |
+| Scan | 16 chains, shift at 100 MHz | 16 chains of 1,168 to 1,177 flops, one lockup latch; the shift simulation passes on the final netlist | r09, 86fb2e1 |
+| Routing | M2 to M7, reserved M7 tracks free | 0 router violations, opens or shorts, 952,873 um of wire; DRC 0 judged markers; LVS of pins and ports passes | r09, 86fb2e1 |
+| Power | reported | 214.8 mW at SS on the workload run, 168.0 mW of it in the register files (estimate) | r09, 86fb2e1 |
+| Coverage, lines and branches | at least 90% | 100%, 100%, also run in CI | r09, 86fb2e1 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; survivors 28 and 93 are equivalent (Verification, section Equivalent survivors) | r09, 86fb2e1 |
 
 The planned size of 49,000 cells could not be met: the first synthesis gave
 123,036 cells at `WINDOW_DEPTH` 4 and 114,159 at the smallest accepted depth
@@ -49,32 +54,29 @@ of 237.546 x 197.370 um at 47.97% utilization.
 Closed: the specification, interface, integration, review and verification
 documents, the two protocol models, the RTL of every unit (frozen at
 425eb5f), the self-checking testbench with its reference model (twelve runs,
-all pass), coverage and mutants in CI, the constraints of both modes, synthesis,
+all pass), coverage and mutants, the constraints of both modes, synthesis,
 floorplan, macro and pin placement, the power grid, scan insertion with 16
-chains and a lockup latch, placement, clock trees, global routing, and the
-stages and scripts for detailed routing, fill, GDS, hand-off views, the scan
-shift simulation and the project's own sign-off checks (`make signoff`).
+chains and a lockup latch, placement, clock trees, global and detailed
+routing, the setup repair by threshold swaps, fill, the GDS, the hand-off
+views and the whole sign-off run with the project's own checks
+(`make signoff`, run r09). From an empty build folder, `make place` took 18
+minutes and `make signoff` 215 more on the 15-core machine.
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
-- Detailed routing of the full block has not finished. Its first pass left
-  45,462 violations after 48 minutes on 12 threads, and the kernel stopped it
-  at 45.5 GB early in the second pass (run r07). The router needs about
-  44 GB at any thread count, so it must run alone on this machine.
-- The GDS, the whole `signoff run signoff/pws.toml` in both modes, the
-  hand-off views on the routed database and the run time of `make signoff`.
-  The GDS stream-out was tried on the globally routed database only.
-- Setup: -76.9 ps at global route. The repair by threshold swaps, which
-  took the clock-tree database from -34.5 ps to +0.1 ps with 157 swaps
-  (run r08, placement parasitics), has not run on a routed database.
-- 29 slew violations in the completion crossbar after global routing.
-- The clock-tree database of r05 drives four scan outputs from two nets
-  each, left by the stitching after the tree. The script is fixed and the
-  shift simulation passes with the fix applied, but the clock-tree stage and
-  global routing must run again before detailed routing.
-- The clk_axi tree is balanced on all registers at the slow corner only. At
-  the port registers it reads 25.9 ps early at the slow corner and 42.0 ps
-  early at the fast one, which fails the project's own 10 ps check.
+- Setup misses 33 ingress endpoints by up to 32.6 ps, where the capture
+  flops are clocked 50 ps before the launching ones and no LVT cell is left
+  on the paths.
+- Hold misses two register-file write-data inputs by 2.9 ps at FF.
+- 130 pins exceed the 320 ps slew limit at SS, and 266 ports reach logic
+  without a buffer.
+- Nine clock pins of `u_axi` on one clk_axi leaf reach 66.3 ps of slew at TT
+  against the 60 ps limit.
+- The router needs about 46 GB at its peak, so it must run alone on this
+  47 GB machine.
+
+An engineering-change stage for these misses, `flow/scripts/eco_route.tcl`,
+is in trial and not yet part of `make signoff` (run r10).
 
 ## Use
 
@@ -90,6 +92,7 @@ and, for `make model`, the Debian package rumur.
 | `make cts`, `make route`, `make eco`, `make final` | clock trees with hold repair, global and detailed routing, the setup repair by threshold swaps, fill, the final database, DEF, netlist and GDS |
 | `make handoff` | the views for the top under `build/flow/handoff/`: GDS, LEF, netlists, Liberty and SPEF by corner, SDC by mode, pin order |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/pws.toml`, the hand-off views, the scan shift simulation, the project's own checks and the four-state run |
+| `make picture`, `make routed-picture` | the layout pictures of the placed and the routed block in `runs/` |
 | `make model` | the Murphi models (outside CI) |
 
 Every stage writes a database under `build/flow/` and runs again only when the
