@@ -99,13 +99,23 @@ fakeregfile macros' abstract, typical-only views, so they are estimates.
      - 0
      - 0 router violations, 0 judged DRC markers
      - 18,292 cells, 684 swaps to SLVT
+   * - r10
+     - 818f615
+     - engineering change on the routed block, trial; routing stopped (DRT-1231)
+     - +2.1 before routing (estimate)
+     - 0 before routing (estimate)
+     - +5.0 (fast, before routing)
+     - not reached
+     - not reached
+     - 357 cells added, 78 resized
 
 Records: r01 First synthesis at WINDOW_DEPTH 4, r02 Synthesis and floorplan at
 WINDOW_DEPTH 2, r03 Placement with timing repair at WINDOW_DEPTH 2, r04
 Placement with the planned bank order and the scan lockup latch, r05 Clock
 trees, r06 Global routing, r07 Detailed routing stopped by the kernel for
 memory, r08 Setup repair by threshold swaps, trial on the clock-tree
-database, r09 Routed block and the whole sign-off run. From r05 on, timing is with propagated clocks.
+database, r09 Routed block and the whole sign-off run, r10 Engineering change on the
+routed block, trial. From r05 on, timing is with propagated clocks.
 
 From r09 on, timing is from sign-off's own extraction and run; the
 register files' paths still rest on their typical-only views.

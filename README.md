@@ -75,8 +75,10 @@ Open, each with its figure in `signoff/pending`:
 - The router needs about 46 GB at its peak, so it must run alone on this
   47 GB machine.
 
-An engineering-change stage for these misses, `flow/scripts/eco_route.tcl`,
-is in trial and not yet part of `make signoff` (run r10).
+An engineering-change script for these misses, `flow/scripts/eco_route.tcl`,
+meets setup, hold and the port buffers before routing, but its incremental
+detailed routing stops on a pin that lost its access points (run r10). It is
+not part of `make signoff`.
 
 ## Use
 
