@@ -1,13 +1,16 @@
 r09 Routed block and the whole sign-off run
 ===========================================
 
-``make signoff SIGNOFF_FLAGS=--record`` on an empty build folder. The flow's
+``make place`` and then ``make signoff SIGNOFF_FLAGS=--record`` on an empty build
+folder. The flow's
 stages ran from commit 2c878dd, and the sign-off command read commit 86fb2e1,
 which adds the bench run ``+test=match`` and changes no stage. The flow took 18
-minutes to the placed database, 40 minutes for the clock trees, hold repair
-and global routing, 86 minutes for detailed routing, 9 minutes for the
-threshold swaps and 6 minutes for fill, the final database and the GDS. The
-sign-off command then took 66 minutes with 8 jobs. Placement, clock trees and
+minutes to the placed database, 23 minutes for the clock trees, hold repair
+and global routing, 90 minutes for detailed routing, 9 minutes for the
+threshold swaps and 5 minutes for fill, the final database and the GDS. The
+sign-off command then took 66 minutes with 8 jobs, and the hand-off views,
+the scan shift simulation, the own checks and the four-state run 32 more,
+about 4 hours in all. Placement, clock trees and
 global routing repeated r04 to r06 exactly.
 
 Detailed routing
@@ -15,7 +18,7 @@ Detailed routing
 
 The router ran alone with 12 threads, and its peak was 46.1 GB on the 47 GB
 machine, so a 20 GB swap file was set up beforehand as a guard. It was not
-touched. The first pass took 22 minutes, against 48 in r07, where other jobs
+touched. Pin access took 4 minutes and the first pass 22, against 48 in r07, where other jobs
 shared the cores.
 
 .. code-block:: text

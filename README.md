@@ -60,7 +60,7 @@ chains and a lockup latch, placement, clock trees, global and detailed
 routing, the setup repair by threshold swaps, fill, the GDS, the hand-off
 views and the whole sign-off run with the project's own checks
 (`make signoff`, run r09). From an empty build folder, `make place` took 18
-minutes and `make signoff` 215 more on the 15-core machine.
+minutes and `make signoff` about 225 more on the 15-core machine.
 
 Open, each with its figure in `signoff/pending`:
 
