@@ -108,3 +108,7 @@ The three failing checks each have a known cause:
   buffer in use.
 
 The run also wrote ``runs/signoff.csv``, the record of its 13 main figures.
+
+Once every failing item stood in ``signoff/pending``, ``signoff run
+signoff/pws.toml --only slack,clocks,electrical`` on the same database read
+all three checks as open, each item matched by its row.
