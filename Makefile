@@ -55,7 +55,7 @@ previous_detail_route := global_route
 previous_eco := detail_route
 previous_finish := eco
 
-.PHONY: synth floorplan place cts route eco final handoff signoff ci-flow ci ci-function ci-early xprop picture routed-picture model clean FORCE
+.PHONY: synth floorplan place cts route eco final handoff signoff ci-flow ci ci-function ci-early xprop picture routed-picture eco-route-trial model clean FORCE
 .SECONDEXPANSION:
 
 synth: $(NETLIST)
@@ -196,6 +196,11 @@ signoff: $(BUILD)/6_final.gds
 picture: $(BUILD)/placed.odb
 	DB=$(BUILD)/placed.odb BOXES=$(BUILD)/placed_boxes.txt $(OPENROAD) flow/scripts/dump_layout.tcl > $(LOGS)/picture.log 2>&1
 	$${PYTHON_EXE:-python3} flow/scripts/layout_picture.py $(BUILD)/placed_boxes.txt runs/placed.png
+
+# engineering change on the routed block, a trial outside the signed-off flow (run r10)
+eco-route-trial: $(BUILD)/eco.odb
+	OUT_DB=$(BUILD)/eco_route.odb openroad -no_init -threads $(ROUTE_CORES) -exit flow/scripts/eco_route.tcl \
+	  > $(LOGS)/eco_route.log 2>&1 || (tail -20 $(LOGS)/eco_route.log; exit 1)
 
 # layout picture of the routed block, metal layers from the GDS
 routed-picture: $(BUILD)/6_final.gds

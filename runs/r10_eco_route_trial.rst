@@ -3,7 +3,7 @@ r10 Engineering change on the routed block, trial
 
 ``flow/scripts/eco_route.tcl`` of commit 818f615 on the threshold-swapped database of r09, read
 with the SPEF that the swap stage extracted, 12 threads. The script is not
-part of ``make signoff``. It locks every placed cell, then repairs slew and
+part of ``make signoff``; ``make eco-route-trial`` runs it. It locks every placed cell, then repairs slew and
 capacitance, hold with a 5 ps margin, setup with a 2 ps margin by sizing and
 pin swaps only, and puts a BUFx2 at the pin of every port whose net reaches
 logic. It legalizes the new and resized cells, removes the wires of every net

@@ -24,7 +24,7 @@ its cause. The block is not signed off.
 | Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | sign-off, func: setup WNS -32.6 ps at SS on 33 endpoints (TNS -275.8 ps), +239.4 ps at TT, +322.5 ps at FF; shift: +4.81 ns; fails | r09, 86fb2e1 |
 | Hold, every corner | not negative | sign-off, both modes: +12.6 ps at SS, +9.0 ps at TT, -2.9 ps at FF on two register-file inputs; fails | r09, 86fb2e1 |
 | Setup / hold uncertainty | 35 ps / 8 ps | 35 ps / 8 ps, and 155 ps / 128 ps on the crossings for the clk_axi window; passed by the early sign-off run | early run on r04's placement, 9e53509 |
-| Sustained intake, evenly hashed, 4 requests a line | at least 5 requests a cycle | 5.657 | bench `+test=workload`, 56995ac |
+| Sustained intake, evenly hashed, 4 requests a line | at least 5 requests a cycle | 5.657 | bench `+test=workload` in sign-off run r09, 86fb2e1 |
 | Request bound, capture to group update | within 6 cycles | 4 (update at C4), checked on every request | bench, all runs, 56995ac |
 | Walker completion to first requester | within 7 cycles | 5, 6 when held, checked on every completion | bench, all runs, 56995ac |
 | Standard cells | about 49,000 (plan) | 114,135 after synthesis, 117,351 placed, 128,918 at sign-off after clock trees, hold repair and routing | r09, 86fb2e1 |
@@ -94,6 +94,7 @@ and, for `make model`, the Debian package rumur.
 | `make cts`, `make route`, `make eco`, `make final` | clock trees with hold repair, global and detailed routing, the setup repair by threshold swaps, fill, the final database, DEF, netlist and GDS |
 | `make handoff` | the views for the top under `build/flow/handoff/`: GDS, LEF, netlists, Liberty and SPEF by corner, SDC by mode, pin order |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/pws.toml`, the hand-off views, the scan shift simulation, the project's own checks and the four-state run |
+| `make eco-route-trial` | the engineering-change trial on the routed block (run r10), outside `make signoff` |
 | `make picture`, `make routed-picture` | the layout pictures of the placed and the routed block in `runs/` |
 | `make model` | the Murphi models (outside CI) |
 
