@@ -30,7 +30,7 @@ floorplan_inputs := flow/scripts/floorplan.tcl flow/scripts/libraries.tcl
 macros_inputs := flow/scripts/macros.tcl flow/scripts/floorplan_plan.tcl
 pins_inputs := flow/scripts/pins.tcl flow/scripts/floorplan_plan.tcl
 pdn_inputs := flow/scripts/pdn.tcl flow/scripts/floorplan_plan.tcl
-global_place_inputs := flow/scripts/global_place.tcl flow/scripts/scan_chains.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
+global_place_inputs := flow/scripts/global_place.tcl flow/scripts/port_buffers.tcl flow/scripts/scan_chains.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
 detail_place_inputs := flow/scripts/detail_place.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
 report_inputs := flow/scripts/report_place.tcl $(CONSTRAINTS)
 cts_inputs := flow/scripts/cts.tcl flow/scripts/macro_clocks.tcl flow/scripts/scan_reorder.tcl flow/scripts/clock_balance.tcl \
@@ -55,7 +55,7 @@ previous_detail_route := global_route
 previous_eco := detail_route
 previous_finish := eco
 
-.PHONY: synth floorplan place cts route eco final handoff signoff ci-flow ci ci-function ci-early xprop picture routed-picture eco-route-trial model clean FORCE
+.PHONY: synth floorplan place cts route eco final handoff signoff ci-flow ci ci-function ci-early xprop picture routed-picture model clean FORCE
 .SECONDEXPANSION:
 
 synth: $(NETLIST)
@@ -107,12 +107,15 @@ $(BUILD)/cts.odb: $(BUILD)/cts_repair.md5 $(BUILD)/cts_tree.odb
 $(BUILD)/global_route.odb: $(BUILD)/global_route.md5 $(BUILD)/cts.odb
 	$(OPENROAD) flow/scripts/global_route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
 
-# The router's result depends on its thread count, which is fixed here. It peaks at about 44 GB at 8 or 12 threads,
-# so nothing else may run beside it on a 47 GB machine.
+# The router's result depends on its thread count, which is fixed here. It peaked at 46.1 GB at 12 threads, so
+# nothing else may run beside it on a 47 GB machine, and the memory guard adds swap where memory is short. The peak
+# resident size is recorded at the end of the log.
 ROUTE_CORES := 12
 $(BUILD)/detail_route.odb: $(BUILD)/detail_route.md5 $(BUILD)/global_route.odb
-	openroad -no_init -threads $(ROUTE_CORES) -exit flow/scripts/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 \
+	bash flow/scripts/memory_guard.sh
+	/usr/bin/time -v openroad -no_init -threads $(ROUTE_CORES) -exit flow/scripts/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 \
 	  || (tail -20 $(LOGS)/detail_route.log; exit 1)
+	grep -E "Maximum resident|Elapsed" $(LOGS)/detail_route.log
 
 # setup repair on the routed database by threshold swaps, which move no cell and no wire
 $(BUILD)/eco.odb: $(BUILD)/eco.md5 $(BUILD)/detail_route.odb
@@ -196,11 +199,6 @@ signoff: $(BUILD)/6_final.gds
 picture: $(BUILD)/placed.odb
 	DB=$(BUILD)/placed.odb BOXES=$(BUILD)/placed_boxes.txt $(OPENROAD) flow/scripts/dump_layout.tcl > $(LOGS)/picture.log 2>&1
 	$${PYTHON_EXE:-python3} flow/scripts/layout_picture.py $(BUILD)/placed_boxes.txt runs/placed.png
-
-# engineering change on the routed block, a trial outside the signed-off flow (run r10)
-eco-route-trial: $(BUILD)/eco.odb
-	OUT_DB=$(BUILD)/eco_route.odb openroad -no_init -threads $(ROUTE_CORES) -exit flow/scripts/eco_route.tcl \
-	  > $(LOGS)/eco_route.log 2>&1 || (tail -20 $(LOGS)/eco_route.log; exit 1)
 
 # layout picture of the routed block, metal layers from the GDS
 routed-picture: $(BUILD)/6_final.gds

@@ -14,9 +14,18 @@ report_tns
 report_wns
 report_worst_slack -min
 
+# setup with clock reconvergence pessimism kept
+# With the pessimism removed, each move of the setup repair took 3.5 s at one corner and 10 s at two, against 0.2 s
+# with it kept, because the common clock path is searched again for every check. Kept, it is at most the derate of
+# the common clock path (18 ps on the ingress paths, whose branches part at the root), and it serves as part of the
+# margin for the step from placement estimates to routed parasitics.
+set sta_crpr_enabled 0
+repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
+set sta_crpr_enabled 1
+report_tns
+report_wns
+
 # hold at both corners
-# With propagated clocks a setup move took about 10 s at this size, and 140 moves took the worst slack from -32 to
-# -20 ps in 25 minutes, so setup is left to a repair on the routed database.
 repair_timing -hold -hold_margin 10 -verbose
 
 detailed_placement

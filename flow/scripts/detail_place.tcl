@@ -9,7 +9,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # setup at the slow corner, hold at both
-repair_timing -setup -skip_last_gasp
+# Buffer removal is left out here and in later repairs, since it would take the port buffers away.
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 
 detailed_placement

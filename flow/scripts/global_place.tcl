@@ -5,6 +5,10 @@ source $::env(FLOW_DIR)/scripts/routing.tcl
 read_sdc $::env(SDC)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
 
+# port buffers, the scan ports once their chains are stitched
+set port_buffer_skip scan_*
+source $::env(FLOW_DIR)/scripts/port_buffers.tcl
+
 # the clock nets wait for the tree
 set clock_nets [get_nets -of_objects [get_pins -hierarchical {*/CLK */rclk */wclk}]]
 set_dont_touch $clock_nets
@@ -15,8 +19,14 @@ global_placement -density 0.60
 
 source $::env(FLOW_DIR)/scripts/scan_chains.tcl
 
+# scan ports, and every port buffer back on its pin
+unset port_buffer_skip
+source $::env(FLOW_DIR)/scripts/port_buffers.tcl
+
+# The margins cover the step from placement estimates to the routes' parasitics, which left 130 pins over the slew
+# limit at the slow corner when repair aimed at the limit itself.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 unset_dont_touch $clock_nets
 detailed_placement
 

@@ -14,9 +14,16 @@ report_wns
 report_worst_slack -min
 
 # repair with the routes' parasitics, then route what moved
-repair_design
-repair_timing -hold -hold_margin 10 -verbose
+# Setup is repaired with clock reconvergence pessimism kept, as after the tree. The slew and capacitance margins cover
+# the step to extracted parasitics, and repair_design runs again after the hold buffers, whose loads slowed nets that
+# the first pass had left just under the limit.
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+set sta_crpr_enabled 0
+repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
+set sta_crpr_enabled 1
+repair_timing -hold -hold_margin 15 -verbose
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
 global_connect
@@ -26,6 +33,13 @@ report_tns
 report_wns
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+  [sta::max_fanout_violation_count]]
+puts "slew, capacitance and fanout violations after repair: $electrical"
+if {$electrical ne {0 0 0}} {
+  write_db $::env(BUILD)/global_route_failed.odb
+  error "detailed routing needs a block without slew, capacitance or fanout violations"
+}
 
 write_guides $::env(BUILD)/route.guide
 write_db $::env(BUILD)/global_route.odb

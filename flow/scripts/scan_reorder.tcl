@@ -40,14 +40,27 @@ proc next_element {net end} {
   }
 }
 
+# a scan port's own buffer stays in place, and the chain runs between the two port buffers
+proc port_buffer {port} {
+  foreach iterm [[$port getNet] getITerms] {
+    if {[string match port_buffer_* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 set stale_buffers {}
 set moved 0
 for {set chain 0} {$chain < 16} {incr chain} {
   set in_port [$block findBTerm "scan_in\[$chain\]"]
   set out_port [$block findBTerm "scan_out\[$chain\]"]
-  set end [$out_port getNet]
+  set in_buffer [port_buffer $in_port]
+  set out_buffer [port_buffer $out_port]
+  set start [expr {$in_buffer eq "" ? [$in_port getNet] : [[$in_buffer findITerm Y] getNet]}]
+  set end [expr {$out_buffer eq "" ? [$out_port getNet] : [[$out_buffer findITerm A] getNet]}]
   set elements {}
-  set net [$in_port getNet]
+  set net $start
   while {1} {
     set element [next_element $net $end]
     if {$element eq "end"} {
@@ -73,18 +86,23 @@ for {set chain 0} {$chain < 16} {incr chain} {
   # stitch again
   # The port's old net may carry the port's name once the placement's repair has buffered it, and a netlist would
   # then drive the port from two nets of one name, so that net is renamed.
-  $out_port disconnect
-  if {[$end getName] eq [$out_port getName]} {
-    $end rename "scan_tail_$chain"
+  if {$out_buffer eq ""} {
+    set tail_pin $out_port
+    if {[$end getName] eq [$out_port getName]} {
+      $end rename "scan_tail_$chain"
+    }
+  } else {
+    set tail_pin [$out_buffer findITerm A]
   }
-  set net [$in_port getNet]
+  $tail_pin disconnect
+  set net $start
   foreach element $order {
     set pin [$element findITerm [expr {[string match DLL* [[$element getMaster] getName]] ? "D" : "SI"}]]
     $pin disconnect
     $pin connect $net
     set net [chain_output $element]
   }
-  $out_port connect $net
+  $tail_pin connect $net
   incr moved [llength $order]
   puts "scan chain $chain: [llength $order] elements on [dict size $leaves] leaves"
 }
