@@ -55,7 +55,7 @@ previous_detail_route := global_route
 previous_eco := detail_route
 previous_finish := eco
 
-.PHONY: synth floorplan place cts route eco final handoff signoff ci-flow ci ci-function ci-early xprop picture routed-picture eco-route-trial model clean FORCE
+.PHONY: synth floorplan place cts route eco final handoff signoff ci-flow ci-floorplan ci ci-function ci-early xprop picture routed-picture eco-route-trial model clean FORCE
 .SECONDEXPANSION:
 
 synth: $(NETLIST)
@@ -131,38 +131,59 @@ $(BUILD)/6_final.gds: $(BUILD)/finish.md5 $(BUILD)/eco.odb
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # flow through global placement, held to its constraints, supplies and floorplan
-ci-flow: $(BUILD)/global_place.odb
-	for mode in func shift flow; do \
-	  DB=$(BUILD)/global_place.odb MODE_SDC=$(CURDIR)/flow/constraints/$$mode.sdc \
-	    $(OPENROAD) flow/scripts/check_flow.tcl > $(LOGS)/check_$$mode.log 2>&1; \
-	  status=$$?; grep -E '^FAIL|^note|failures$$' $(LOGS)/check_$$mode.log; [ $$status -eq 0 ] || exit 1; \
-	done
-	START_DB=$(BUILD)/floorplan.odb PLACED_DB=$(BUILD)/global_place.odb $(OPENROAD) flow/check_floorplan.tcl
+# These checks are single-threaded Tcl, so each takes one thread and make -j runs them side by side.
+CHECK_MODES := func shift flow
+CHECK := openroad -no_init -threads 1 -exit
 
-# continuous integration: the function checks beside the flow, then the early sign-off and the four-state run
+.PHONY: $(addprefix ci-flow-,$(CHECK_MODES))
+ci-flow: $(addprefix ci-flow-,$(CHECK_MODES)) ci-floorplan
+
+$(addprefix ci-flow-,$(CHECK_MODES)): ci-flow-%: $(BUILD)/global_place.odb
+	DB=$(BUILD)/global_place.odb MODE_SDC=$(CURDIR)/flow/constraints/$*.sdc \
+	  $(CHECK) flow/scripts/check_flow.tcl > $(LOGS)/check_$*.log 2>&1; \
+	status=$$?; grep -E '^FAIL|^note|failures$$' $(LOGS)/check_$*.log; exit $$status
+	$(passed)
+
+ci-floorplan: $(BUILD)/global_place.odb
+	START_DB=$(BUILD)/floorplan.odb PLACED_DB=$(BUILD)/global_place.odb $(CHECK) flow/check_floorplan.tcl
+	$(passed)
+
 SIGNOFF_OUT := $(CURDIR)/build/signoff
 
 ci-function:
+	@mkdir -p $(LOGS)
 	signoff run signoff/pws.toml --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/function \
 	  > $(LOGS)/signoff_function.log 2>&1; status=$$?; tail -n 20 $(LOGS)/signoff_function.log; exit $$status
+	$(passed)
 
-ci-early: ci-flow
+ci-early: $(BUILD)/global_place.odb
 	signoff run signoff/pws.toml --early $(BUILD)/global_place.odb -j 4 --out $(SIGNOFF_OUT)/early \
 	  > $(LOGS)/signoff_early.log 2>&1; status=$$?; tail -n 30 $(LOGS)/signoff_early.log; exit $$status
+	$(passed)
 
 xprop:
+	@mkdir -p $(LOGS)
 	bash tb/xprop/run.sh > $(LOGS)/xprop.log 2>&1; status=$$?; tail -n 5 $(LOGS)/xprop.log; exit $$status
+	$(passed)
+
+# continuous integration
+# Every step starts once the files it reads are built, and a failing step stops none of the others (make -k). The
+# function checks and the four-state run need no flow, so they overlap synthesis and placement, and the five checks
+# of the placed database run together. The steps ask for 14 threads at most, below the 15 cores of the CI machine.
+CI_STEPS := ci-function xprop $(addprefix ci-flow-,$(CHECK_MODES)) ci-floorplan ci-early
+CI_MARKS := $(LOGS)/ci_passed
+
+# marks a step that passed, for the count that make ci gives
+passed = $(if $(CI_PASSED),@touch $(CI_PASSED)/$@)
 
 ci:
-	@mkdir -p $(LOGS)
-	@passed=0; failed=0; \
-	$(MAKE) --no-print-directory ci-function > $(LOGS)/ci_function.out 2>&1 & function_job=$$!; \
-	for step in ci-early xprop; do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "failed: $$step"; fi; \
+	@rm -rf $(CI_MARKS) && mkdir -p $(CI_MARKS)
+	@$(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) --output-sync=target CI_PASSED=$(CI_MARKS) $(CI_STEPS) || true
+	@failed=0; \
+	for step in $(CI_STEPS); do \
+	  [ -e $(CI_MARKS)/$$step ] || { failed=$$((failed + 1)); echo "failed: $$step"; }; \
 	done; \
-	if wait $$function_job; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "failed: ci-function"; fi; \
-	cat $(LOGS)/ci_function.out; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$(($(words $(CI_STEPS)) - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # views for the top: abstract, netlists, timing models and parasitics by corner, constraints by mode, pin order

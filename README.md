@@ -92,7 +92,7 @@ and, for `make model`, the Debian package rumur.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | `signoff run signoff/pws.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and the four-state run |
+| `make ci` | `signoff run signoff/pws.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and the four-state run, each step as soon as the files it reads are built |
 | `make place` | synthesis, floorplan, macros, pins, power grid, global and detailed placement with timing repair |
 | `make cts`, `make route`, `make eco`, `make final` | clock trees with hold repair, global and detailed routing, the setup repair by threshold swaps, fill, the final database, DEF, netlist and GDS |
 | `make handoff` | the views for the top under `build/flow/handoff/`: GDS, LEF, netlists, Liberty and SPEF by corner, SDC by mode, pin order |
