@@ -89,6 +89,8 @@ var
   closed_count: 0..CLOSED_ENTRIES;
   retry_top: slot_t;
   retry_count: count_t;
+  batch_slot: slot_t;
+  batch_left: count_t;
   drain_buffer: array[0..1] of drained_t;
   drain_count: 0..2;
 
@@ -170,6 +172,8 @@ begin
   closed_count := 0;
   undefine retry_top;
   retry_count := 0;
+  undefine batch_slot;
+  batch_left := 0;
   undefine drain_buffer;
   drain_count := 0;
 
@@ -400,7 +404,7 @@ function slots_owned_once(): boolean;
 var owned: 0..SLOTS+WAYS+CLOSED_ENTRIES;
 var allocated: count_t;
 begin
-  owned := retry_count + drain_count;
+  owned := retry_count + batch_left + drain_count;
   for w: way_t do
     if entry[w].valid then
       owned := owned + entry[w].count;
@@ -586,21 +590,34 @@ begin
   endif;
 end;
 
-rule "drain retry stack"
-  retry_count > 0 & drain_count < 2
+-- the batch takes the whole stack, top and count. A RETRY pushed later starts
+-- a new stack, and the prev that the bank writes for it is never followed, so
+-- it stays undefined here.
+rule "retry batch load"
+  retry_count > 0 & batch_left = 0
+==>
+begin
+  batch_slot := retry_top;
+  batch_left := retry_count;
+  undefine retry_top;
+  retry_count := 0;
+end;
+
+rule "drain retry batch"
+  batch_left > 0 & drain_count < 2
 ==>
 var x: slot_t;
 begin
-  x := retry_top;
+  x := batch_slot;
   drain_buffer[drain_count].slot := x;
   drain_buffer[drain_count].retry := true;
   drain_count := drain_count + 1;
 
-  retry_count := retry_count - 1;
-  if retry_count > 0 then
-    retry_top := slot[x.slice][x.index].prev;
+  batch_left := batch_left - 1;
+  if batch_left > 0 then
+    batch_slot := slot[x.slice][x.index].prev;
   else
-    undefine retry_top;
+    undefine batch_slot;
   endif;
 end;
 
