@@ -109,6 +109,35 @@ out of ready credits or a slice near the end of its partition, which the
 bench follows only to within two edges. The run prints how many captures and
 cycles it judged, and fails when fewer than expected were judged.
 
+Four-state run
+--------------
+
+``make xprop`` simulates the block in Icarus from power-up, where every
+flip-flop and every register-file word starts unknown, after Yosys has
+elaborated the RTL. The run drives its own slices, walker pool and AXI master.
+It fails when a control output (credits, valids, readies and
+``wlk_cpl_ready``) is unknown from cycle 6 on, when a data output is unknown
+while its valid is high, or when a request does not complete.
+
+Its first phase sends 24 requests, two to every line. The second phase makes
+RETRYs in bank 3 while its ``retry_top`` still holds the power-up value. Two
+lines hold both ways of one set while their walks are held for 100 cycles, and
+eight requests from slice 0 to other lines of that set follow. Sixteen groups
+headed by slice 0 in the other banks keep the slice's completion port busy at
+that time, so the drain buffer fills and the later RETRYs form batches of up
+to four, whose links the drain follows. A group of three members in bank 0
+makes the closed-group chain follow a link too.
+
+A probe in each bank watches ``retry_top`` and its readers, as given in section
+Known weaknesses. It fails when the batch takes an unknown top, when a join,
+or a RETRY on a stack that holds slots, writes an unknown ``prev``, when a
+chain follows an unknown ``prev``, when a walk-queue read address or a slot
+held by the chains, a landing member or a slot free is unknown while it is
+used, or when a control signal of the stack, the chains or the walk-queue
+ports is unknown. It also fails when bank 3 does not see all eight RETRYs, an
+unknown ``prev`` at the bottom of a stack, a batch of at least two and a
+followed retry link, or when bank 0 follows no group link.
+
 Mutants
 -------
 
@@ -180,3 +209,72 @@ stopped at its time limit without a result for both, so they are listed here.
        a member at an edge only while both buffer entries are taken. So
        whenever the stage is valid after an edge, the read before that edge
        was blocked and no member lands beside it. The reset clears both.
+
+Known weaknesses
+----------------
+
+The top of each bank's retry stack (``retry_top`` in ``pws_bank_drain``) is a
+flip-flop without reset. From power-up to the bank's first RETRY it is
+unknown, and after a later core reset it holds the slot of the last RETRY
+before the reset. At C4, a request that finds neither way holding its line
+writes ``retry_top`` as the ``prev`` of its own slot, so every new group's head
+and the first RETRY on an empty stack get that value as their link. The RTL is
+frozen and keeps the flip-flop as it is, because the value reaches no output
+and decides nothing. Every reader is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reader
+     - Why the unknown value is never used
+   * - C4 write of the walk queue (``previous`` in ``pws_bank_pipe``)
+     - A join takes the tail of its group, and a RETRY on a stack that holds
+       slots takes a top written by the RETRY before it. Only a new group's
+       head and a RETRY on an empty stack, or one that lands at the edge of a
+       batch load, take an unknown or stale top.
+   * - Batch load (``retry_load``)
+     - The load needs a non-zero count, and the count is zero after reset
+       until a RETRY has written ``retry_top``.
+   * - Closed-group chain (``closed_follow``)
+     - A closed group is drained from its tail, ``count - 1`` members, and
+       ``prev`` is followed only while members are left, so the head's link
+       is never followed.
+   * - Retry chain (``retry_follow``)
+     - A batch of ``count`` slots is followed ``count - 1`` times from its
+       top, so the link of its bottom slot is never followed.
+   * - Head read at E3
+     - Only the request fields and the way of the head slot are used. The read
+       takes the port from the drain, so no chain follows a link in the cycle
+       in which its data return.
+
+The four-state run shows this on the RTL. Its figures below are from
+``make xprop`` on the revision that added the probe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Banks
+     - ``retry_top``
+     - Readers
+   * - 3
+     - unknown up to cycle 169
+     - unknown ``prev`` written to 5 group heads and 1 stack bottom, 8
+       RETRYs in 5 batches of up to 4, 3 retry links followed, no error
+   * - 0 to 2, 4 to 7
+     - unknown to the end
+     - unknown ``prev`` written to 2 to 6 group heads each, one group link
+       followed in bank 0, no error
+
+Two edited copies of the elaborated RTL, kept out of the repository, show
+that the probe fails where the value would be used. With the retry chain in
+bank 3 following the link of its last member, the probe reports an unknown
+``prev`` followed at cycle 171 and an unknown read address, and
+``tlb_cpl_valid`` is unknown from cycle 175 on. With every join in bank 0
+writing ``retry_top`` as its ``prev``, the probe reports an unknown join link
+at cycle 35. Both runs end with ``XPROP FAIL``.
+
+A gate-level simulation or the silicon starts the flip-flop at 0 or 1, and the
+walk-queue macro then keeps a defined but meaningless link in the same slots,
+which the same rules never follow.

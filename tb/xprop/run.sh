@@ -1,5 +1,6 @@
 #!/bin/bash
-# Four-state run of pws: no control output may be unknown once reset has acted.
+# Four-state run of pws: no control output may be unknown once reset has acted, and no reader of a bank's
+# retry_top may take its power-up value where it decides anything.
 # Icarus cannot read every SystemVerilog construct of the RTL, so Yosys elaborates it to plain Verilog first;
 # its multiplexers carry X further than an RTL if statement would, which only makes the check stricter.
 # Assertions are removed there, because Icarus reads only some of their forms.
