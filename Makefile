@@ -55,7 +55,7 @@ previous_detail_route := global_route
 previous_eco := detail_route
 previous_finish := eco
 
-.PHONY: synth floorplan place cts route eco final handoff signoff ci-flow ci ci-function ci-early xprop picture routed-picture eco-route-trial model clean FORCE
+.PHONY: synth floorplan place cts route eco final handoff signoff ci-flow ci ci-function ci-early xprop picture routed-picture eco-route-trial model survivors clean FORCE
 .SECONDEXPANSION:
 
 synth: $(NETLIST)
@@ -208,6 +208,10 @@ routed-picture: $(BUILD)/6_final.gds
 
 model:
 	bash model/run_models.sh
+
+# equivalence proofs of the mutant survivors 28 and 93 on their own modules
+survivors:
+	bash tb/equiv/run.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -178,8 +178,12 @@ slices wait. Survivor 103 keeps slice 6 out of the second iteration.
 Equivalent survivors
 ~~~~~~~~~~~~~~~~~~~~
 
-The two survivors below change no port under any input. The check's own proof
-stopped at its time limit without a result for both, so they are listed here.
+The two survivors below change no port under any input. The check's own
+proof, which takes the whole block, ended at its time limit without a result
+for both. ``make survivors`` (``tb/equiv/run.sh``) proves them on their own
+modules with abc pdr, from a start of zeros as the check does, and refutes one
+mutant of each module that does change an output, to show that each setup can
+fail.
 
 .. list-table::
    :header-rows: 1
@@ -209,6 +213,43 @@ stopped at its time limit without a result for both, so they are listed here.
        a member at an edge only while both buffer entries are taken. So
        whenever the stage is valid after an edge, the read before that edge
        was blocked and no member lands beside it. The reset clears both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Proof
+     - Setup
+     - Result
+   * - 28
+     - A miter of ``pws_bank_pipe`` and its mutant. The two copies share every
+       input except the head bits of the grouping ways' read data, which each
+       copy reads on its own, and every output is compared except the head
+       bits of the written entries. The register-file model is bit-sliced,
+       so a head bit read back depends only on head bits written, and every
+       other bit read is the same in both copies while the compared outputs
+       agree.
+     - proved, 12 s
+   * - 93
+     - The mutant differs from ``pws_bank_drain`` only in ``buffer_full``.
+       The proof shows that its expression has the value of ``buffer_full``
+       in every state that the drain reaches under any inputs, with the clock
+       gates modelled, so the mutant passes through the same states and drives
+       the same outputs. A plain miter of the two drains was still open after
+       20 minutes of abc pdr.
+     - proved, 1 s
+   * - refuted
+     - A join to way 1 counts its group as new (``new_count``), in the miter
+       of survivor 28.
+     - counterexample, 4 s
+   * - refuted
+     - A landing member no longer makes the buffer full beside two taken
+       entries, in the proof of survivor 93.
+     - counterexample, 1 s
+
+The times are those of one ``make survivors`` run on the revision that added
+it. The mutants check still counts both as survivors, since its own proof does
+not decide them, and its bars are met with them.
 
 Known weaknesses
 ----------------

@@ -1,4 +1,4 @@
-// behavioural model of the kit's clock gate, for the four-state run only
+// behavioural model of the kit's clock gate, for the four-state run and the survivor proofs
 module ICGx1_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,

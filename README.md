@@ -37,7 +37,7 @@ its cause. The block is not signed off.
 | Routing | M2 to M7, reserved M7 tracks free | 0 router violations, opens or shorts, 952,873 um of wire; DRC 0 judged markers; LVS of pins and ports passes | r09, 86fb2e1 |
 | Power | reported | 214.8 mW at SS on the workload run, 168.0 mW of it in the register files (estimate) | r09, 86fb2e1 |
 | Coverage, lines and branches | at least 90% | 100%, 100%, also run in CI | r09, 86fb2e1 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; survivors 28 and 93 are equivalent (Verification, section Equivalent survivors) | r09, 86fb2e1 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; survivors 28 and 93 proved equivalent on their own modules by `make survivors` (Verification, section Equivalent survivors) | r09, 86fb2e1 |
 
 The planned size of 49,000 cells could not be met: the first synthesis gave
 123,036 cells at `WINDOW_DEPTH` 4 and 114,159 at the smallest accepted depth
@@ -86,8 +86,8 @@ not part of `make signoff`.
 ## Use
 
 The project needs the installed tools `signoff` (the project's sign-off),
-OpenROAD with ORFS in `$FLOW_HOME`, KLayout, Yosys, Verilator, Icarus Verilog
-and, for `make model`, the Debian package rumur.
+OpenROAD with ORFS in `$FLOW_HOME`, KLayout, Yosys, Verilator, Icarus Verilog,
+SBY for `make survivors` and, for `make model`, the Debian package rumur.
 
 | Command | What it does |
 |---|---|
@@ -100,6 +100,7 @@ and, for `make model`, the Debian package rumur.
 | `make eco-route-trial` | the engineering-change trial on the routed block (run r10), outside `make signoff` |
 | `make picture`, `make routed-picture` | the layout pictures of the placed and the routed block in `runs/` |
 | `make model` | the Murphi models (outside CI) |
+| `make survivors` | the equivalence proofs of mutant survivors 28 and 93 (outside CI) |
 
 Every stage writes a database under `build/flow/` and runs again only when the
 content of its inputs changes.
