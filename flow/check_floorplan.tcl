@@ -123,6 +123,8 @@ proc next_on_chain {net end} {
 }
 
 if {[catch {
+  source $::env(FLOW_DIR)/checks/reserved_rule.tcl
+
   # utilization and outline at the start
   set block [open_block $::env(START_DB)]
   set dbu [$block getDbUnitsPerMicron]
@@ -407,8 +409,7 @@ if {[catch {
   # reserved M7 tracks: every third from the first track, off the grid, under an obstruction, clear of shapes
   set bad 0
   set m7 [$tech findLayer M7]
-  set origin [expr {round(0.016 * $dbu)}]
-  set pitch [expr {round(0.064 * $dbu)}]
+  lassign [reserved_m7_tracks $dbu] origin pitch step
   set half [expr {[$m7 getWidth] / 2}]
   set clearance [expr {$half + [$m7 getSpacing]}]
   set grid [$block findTrackGrid $m7]
@@ -422,7 +423,7 @@ if {[catch {
         incr bad
         break
       }
-      if {(($x - $origin) / $pitch) % 3 == 0} {
+      if {($x - $origin) % $step == 0} {
         fail "reserved M7 track at [microns $x] um is usable for routing"
         incr bad
         break
@@ -437,7 +438,7 @@ if {[catch {
     }
   }
   set reserved {}
-  for {set x $origin} {$x <= [$die xMax]} {incr x [expr {3 * $pitch}]} {
+  for {set x $origin} {$x <= [$die xMax]} {incr x $step} {
     lappend reserved $x
     if {![dict exists $obstructions $x]} {
       fail "reserved M7 track at [microns $x] um has no routing obstruction"
@@ -508,8 +509,8 @@ if {[catch {
   set close 0
   foreach shape $shapes {
     lassign $shape x0 x1 owner
-    set nearest [expr {$origin + round(double(($x0 + $x1) / 2 - $origin) / (3 * $pitch)) * 3 * $pitch}]
-    foreach x [list [expr {$nearest - 3 * $pitch}] $nearest [expr {$nearest + 3 * $pitch}]] {
+    set nearest [expr {$origin + round(double(($x0 + $x1) / 2 - $origin) / $step) * $step}]
+    foreach x [list [expr {$nearest - $step}] $nearest [expr {$nearest + $step}]] {
       if {$x1 > $x - $clearance && $x0 < $x + $clearance} {
         if {$close < 10} {
           fail "M7 shape of $owner at [microns $x0] to [microns $x1] um is within spacing of the reserved track at [microns $x] um"

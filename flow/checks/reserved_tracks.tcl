@@ -1,4 +1,4 @@
-# reserved tracks: every third M7 track from the first at 0.016 um, as in the floorplan
+# reserved tracks, by the rule that the floorplan check also reads
 proc shape {kind owner x0 x1} {
   global shapes
   lappend shapes [list $kind $owner $x0 $x1]
@@ -15,6 +15,7 @@ proc via_shapes {kind owner via x} {
 }
 
 if {[catch {
+  source $::env(FLOW_DIR)/checks/reserved_rule.tcl
   set path $::env(FINAL_DB)
   if {![file readable $path]} {
     error "cannot read $path"
@@ -27,9 +28,7 @@ if {[catch {
   if {$m7 eq "NULL"} {
     error "no M7 layer"
   }
-  set origin [expr {round(0.016 * $dbu)}]
-  set pitch [expr {round(0.064 * $dbu)}]
-  set step [expr {3 * $pitch}]
+  lassign [reserved_m7_tracks $dbu] origin pitch step
   set half [expr {[$m7 getWidth] / 2}]
   set clearance [expr {$half + [$m7 getSpacing]}]
   set die [$block getDieArea]

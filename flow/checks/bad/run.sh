@@ -54,5 +54,21 @@ names="utilization" expect_failure "no floorplan" FLOORPLAN_DB=$bad/missing.odb
 names="clock_insertion clock_slew_func" final_db=$tree_db expect_failure "no SDC" FUNC_SDC=$bad/missing.sdc
 names="clock_insertion" final_db=$tree_db expect_failure "no SPEF" SLOW_SPEF=$bad/missing.spef FAST_SPEF=$bad/missing.spef
 
+# the floorplan check of CI on a placed database with broken reserved tracks, where each failure must name them
+placed_db=${PLACED_DB:-$root/build/flow/global_place.odb}
+start_db=${START_DB:-$root/build/flow/floorplan.odb}
+plant reserved_track_floorplan.tcl SOURCE_DB=$placed_db OUTPUT_DB=$bad/reserved_placed.odb
+echo "reserved M7 tracks on the grid, unobstructed and used, in the placed database"
+FLOW_DIR=$root/flow START_DB=$start_db PLACED_DB=$bad/reserved_placed.odb \
+  openroad -no_init -threads ${THREADS:-3} -exit $root/flow/check_floorplan.tcl > $bad/floorplan.log 2>&1
+status=$?
+grep -E '^FAIL|failed$' $bad/floorplan.log | sed 's/^/  /'
+if [ $status -eq 0 ] || ! grep -q '^FAIL' $bad/floorplan.log || grep '^FAIL' $bad/floorplan.log | grep -qv reserved; then
+  echo "  missed: the floorplan check passed, or failed on something other than the reserved tracks"
+  missed=$((missed + 1))
+else
+  caught=$((caught + 1))
+fi
+
 echo "$caught bad inputs caught, $missed missed"
 [ $missed -eq 0 ]
