@@ -87,7 +87,11 @@ not part of `make signoff`.
 
 The project needs the installed tools `signoff` (the project's sign-off),
 OpenROAD with ORFS in `$FLOW_HOME`, KLayout, Yosys, Verilator, Icarus Verilog,
-SBY for `make survivors` and, for `make model`, the Debian package rumur.
+SBY for `make survivors`, GNU time (`/usr/bin/time`, Debian package time) for
+the router's memory record and, for `make model`, the Debian package rumur.
+Detailed routing peaked at 46.1 GB (run r09), so before it starts
+`flow/scripts/memory_guard.sh` checks that memory and swap reach 64 GB and, run
+as root, adds a swap file at `/var/cache/pws-route-swap` for the difference.
 
 | Command | What it does |
 |---|---|
@@ -97,7 +101,6 @@ SBY for `make survivors` and, for `make model`, the Debian package rumur.
 | `make cts`, `make route`, `make eco`, `make final` | clock trees with hold repair, global and detailed routing, the setup repair by threshold swaps, fill, the final database, DEF, netlist and GDS |
 | `make handoff` | the views for the top under `build/flow/handoff/`: GDS, LEF, netlists, Liberty and SPEF by corner, SDC by mode, pin order |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/pws.toml`, the hand-off views, the scan shift simulation, the project's own checks and the four-state run |
-| `make eco-route-trial` | the engineering-change trial on the routed block (run r10), outside `make signoff` |
 | `make picture`, `make routed-picture` | the layout pictures of the placed and the routed block in `runs/` |
 | `make model` | the Murphi models (outside CI) |
 | `make survivors` | the equivalence proofs of mutant survivors 28 and 93 (outside CI) |
