@@ -16,14 +16,15 @@ report_worst_slack -min
 # repair with the routes' parasitics, then route what moved
 # Setup is repaired with clock reconvergence pessimism kept, as after the tree. The slew and capacitance margins cover
 # the step to extracted parasitics, and repair_design runs again after the hold buffers, whose loads slowed nets that
-# the first pass had left just under the limit.
-global_route -start_incremental
+# the first pass had left just under the limit. The repairs reroute the nets they change themselves. Run inside
+# global_route -start_incremental, each hold move took about 1 s against 0.05 s, so only the legalisation is.
 repair_design -slew_margin 20 -cap_margin 20
 set sta_crpr_enabled 0
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
 set sta_crpr_enabled 1
 repair_timing -hold -hold_margin 15 -verbose
 repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
 global_connect
