@@ -39,8 +39,10 @@ Every run applies the checks below to all traffic it drives.
        for a ready group, and ``wlk_cpl_ready[1]`` as the interface
        specification states in section Walker completions
    * - Resets and counters
-     - Quiet ports during a core reset, the AXI readies around both resets,
-       and each counter equal to the bench's own count
+     - Quiet ports during a core reset, no ready on the walker completion or
+       AXI port while the logic behind it is in reset, no AXI response
+       during the AXI reset, every reset after power-up at its minimum
+       length, and each counter equal to the bench's own count
 
 Runs
 ----
@@ -74,10 +76,12 @@ Runs
      - Walks of one bank held until sixteen wait, then completed back to
        back, so that the bank runs out of closed-group credits
    * - ``reset_core``
-     - Core resets with traffic and walks in flight, and a completion for a
-       slot that is not in a walk
+     - Core resets from random states of traffic, with inputs driven during
+       the reset and an access at each port in its first cycle after it
+       (section Resets)
    * - ``reset_axi``
-     - AXI resets alone, across a write, and together with core resets
+     - AXI resets alone in traffic, both resets around transfers between the
+       clocks and both together, with no ``clk_axi`` delay (section Resets)
    * - ``axi``
      - Register reads and writes, byte strobes, error responses and counter
        clears
@@ -108,6 +112,228 @@ not assumed, so any rotation passes. A cycle is not judged when a bank may be
 out of ready credits or a slice near the end of its partition, which the
 bench follows only to within two edges. The run prints how many captures and
 cycles it judged, and fails when fewer than expected were judged.
+
+Resets
+------
+
+The two reset runs apply each reset at its minimum length, ``rst_n`` for four
+``clk`` cycles and ``axi_rst_n`` for three ``clk_axi`` cycles (specification,
+section Resets). The bench checks at every release after power-up that the
+reset it applied had exactly that length. Edges F, R, G and H are named as in
+the specification.
+
+The bench delays ``clk_axi`` by 60 ps after ``clk`` in every run but
+``reset_axi``, which gives ``+axi_lag_ps=0``. With the delay, the ``clk_axi``
+flip-flops of the zero-delay simulation see the ``clk`` flip-flops after their
+shared edge, which the hold margin of the crossings rules out in the layout.
+The AXI readies then follow the core reset one ``clk`` edge early, and the
+bench checks them low from F+3 to R+2. With no delay they are checked low at
+every ``clk_axi`` edge from F+3 to R+3, as the specification states.
+
+``reset_core`` applies 12 core resets, each after 90 to 350 cycles of random
+traffic from the previous release. The run fails unless at least ten of them
+meet walks in flight and requests waiting, and all 12 do. Three are followed
+by a second reset whose F falls 4 to 26 cycles after the first release, before
+the first request can be captured. TLB and walker traffic run throughout. In
+half of the resets register writes and reads run across the reset, which
+holds them, and in the other half the AXI port is idle until the first cycle
+after R. In half of the resets the bench drives random requests, walker
+completions and walker credits, sampled at every edge from F+1 to R, and the
+walker pool then holds its credits back until R+60, so that a credit taken in
+the reset would show as a walk without a credit.
+
+``reset_axi`` has three parts. First, eight AXI resets fall on random edges of
+a random register access, after 20 to 200 cycles of traffic. In half of them
+the bench drives random AXI valids, addresses and data from G+2 to H. The
+traffic is then drained and every counter compared with the bench's count,
+which the AXI resets must not have cleared. Second, a sweep places a reset at
+every edge around one transfer between the clocks, given below. Third, six
+pairs of resets, both at their minimum length, start within eight ``clk``
+cycles of each other in either order during traffic, three of them with
+random inputs on the TLB and walker ports and three on the AXI port.
+
+The sweep uses two transfers, a read of REQ_CAPTURED, whose counter value
+crosses from ``clk`` to ``clk_axi``, and a write of 1 to CLEAR_COUNTERS, whose
+clear crosses from ``clk_axi`` to ``clk``. The master presents each transfer
+after a ``clk_axi`` edge S and raises its response ready two ``clk_axi``
+cycles after the address, so that without a reset the address is taken at
+S+2 and the response at S+8, in ``clk`` edges, and the clear acts at the two
+``clk`` edges after S+4. For each transfer, F is placed at every ``clk`` edge
+from S-8 to S+9, G at every ``clk_axi`` edge from S-12 to S+10, and both
+together at every ``clk`` edge from S-8 to S+9, with G on the same or next
+edge. The first and last positions leave the transfer wholly after and wholly
+before the reset. That makes 96 transfers, of which the AXI reset cut off 18.
+Traffic is stopped in the sweep, so that the counters stand still, and the
+registers are written away from their reset values before each transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Item
+     - Run
+     - Check
+   * - Core reset alone, in mid-traffic
+     - ``reset_core``
+     - Requests and walks in flight are dropped, which shows as no credit,
+       completion or walker request for them afterwards. The counters read 0
+       and the configuration registers keep their values. Every request after the
+       reset is checked by the reference model, and the drain at the end
+       leaves no group open.
+   * - AXI reset alone, in mid-traffic
+     - ``reset_axi``, first part
+     - The access it cuts off ends without a response, the configuration
+       registers read their reset values, TLB traffic is checked by the
+       reference model throughout, and the counters keep counting.
+   * - First cycle after the core reset
+     - ``reset_core``
+     - Walker credit sampled at R+4, in the first cycle of
+       ``wlk_cpl_ready[0]``. A walker completion for a walk of the old state,
+       offered for R+4, is taken at R+4, dropped and counted as
+       WALK_DROPPED 1. The first request is on the pins in the cycle after
+       R+17, the first in which a slice holds a credit. An AXI read of REQ_CAPTURED (0) and a write of
+       AGE_THRESHOLD are presented in the first cycle after R.
+   * - First cycle after the AXI reset
+     - ``reset_axi``, all parts
+     - A read or a write presented in the cycle after H, accepted at H+3 at
+       the earliest, with its response, then every register read back
+   * - Minimum length, alone
+     - ``reset_core``, ``reset_axi``
+     - 15 core resets in ``reset_core`` and 36 in the sweep, 32 AXI resets
+   * - Minimum length, together
+     - ``reset_axi``, second and third parts
+     - 42 pairs of resets, then the reset values and counters of 0
+   * - Random start state
+     - ``reset_core``, ``reset_axi``, first and third parts
+     - Random traffic for a random number of cycles before each reset, and
+       resets inside the opening of the previous one
+   * - Each cycle of a transfer between the clocks
+     - ``reset_axi``, sweep
+     - A read returns the count held at some edge between its address and
+       its data: the count before the reset if the address was taken by
+       F+3, and 0 if the data came at F+3 or later. A clear whose response
+       arrived has cleared the counters, one that the AXI reset cut off has
+       cleared all of them or none, and a core reset clears them in any case.
+   * - No port accepts a transfer in reset
+     - every run, with inputs driven in ``reset_core`` and ``reset_axi``
+     - No walker completion is taken from F+2 to R+3, the AXI readies are
+       low from G+2 to H+2 and from F+3 to R+3 (R+2 with the delay), and no
+       AXI response is valid from G+3 to H+2. A request or walker credit
+       taken during a core reset would show as a credit for an unknown tag,
+       a lost request or a walk without a credit.
+
+The reset runs take 3,265 and 26,893 ``clk`` cycles. The bench check of
+``signoff run signoff/pws.toml --only bench`` reports the figure
+``rtl_simulation_s`` as 3.957 with them, and as 1.637 on the commit before.
+
+Each check was seen to fail on a deliberate fault planted in a scratch copy of
+the RTL and bench outside the repository, one fault at a time, selected by a
+plusarg. The table gives the first message of each failing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Fault
+     - Run
+     - First message
+   * - Walker completion port window of the check extended to R+4 (forced
+       expectation)
+     - ``reset_core``
+     - walker completion taken at edge 213 during the core reset (F 205,
+       R 209)
+   * - AXI readies without the AXI entry register in their hold
+     - ``reset_axi``
+     - AXI ready high at clk_axi edge G+2, before H+3
+   * - AXI readies without the core entry register in their hold
+     - ``reset_axi``
+     - AXI ready high at the clk_axi edge of clk edge F+3 during the core
+       reset
+   * - AXI readies without the first core pipeline register in their hold
+     - ``reset_core``, ``reset_axi``
+     - AXI ready high at the clk_axi edge of clk edge F+6 during the core
+       reset, and a transfer accepted
+   * - ``rvalid`` not reset by the AXI reset
+     - ``reset_axi``
+     - AXI response valid at clk_axi edge G+3 during the AXI reset
+   * - Counters not reset by the core reset
+     - ``reset_axi``, ``reset_core``
+     - REQ_CAPTURED read at clk edges 1503 to 1509 returned 4995, expected 0
+   * - Counter read allowed to return only the count before the reset
+       (forced expectation)
+     - ``reset_axi``
+     - REQ_CAPTURED read at clk edges 1503 to 1509 returned 0
+   * - Clear cut off by the AXI reset allowed only to be lost (forced
+       expectation)
+     - ``reset_axi``
+     - REQ_CAPTURED reads 0 after a clear cut off by the AXI reset
+   * - Sweep transfers expected to answer SLVERR (forced expectation)
+     - ``reset_axi``
+     - REQ_CAPTURED read around a reset answered 0
+   * - Accesses before and after a reset expected to answer SLVERR (forced
+       expectation)
+     - ``reset_axi``, ``reset_core``
+     - AXI access before the reset answered 0, and AXI write of 00000601 to
+       004 right after the reset answered 0
+   * - ``wlk_cpl_ready[0]`` rising one edge late
+     - ``reset_core``
+     - wlk_cpl_ready[0] low at edge R+3 outside reset, then completion
+       offered for R+4 taken at R+5
+   * - WALK_DROPPED expected as 2 after the old completion (forced
+       expectation)
+     - ``reset_core``
+     - AXI read of 028 returned 00000001 0, expected 00000002 0
+   * - Configuration registers also reset by the core reset
+     - ``reset_core``
+     - AXI read of 004 returned 00000204 0, expected 00000e02 0
+   * - Configuration registers not reset by the AXI reset
+     - ``reset_axi``
+     - AXI read of 004 right after the reset returned 00000a05 0, expected
+       00000204 0
+   * - Counters cleared during the AXI reset
+     - ``reset_axi``
+     - AXI read of 010 returned 00000081 0, expected 00001383 0
+   * - Write address and data holding not reset by the AXI reset
+     - ``reset_axi``
+     - AXI write to 4 not accepted
+   * - ``bvalid`` reset by the core reset
+     - ``reset_axi``
+     - AXI write to 0 got no response
+   * - Reset values expected as WEIGHTS 0x205 (forced expectation)
+     - ``reset_axi``
+     - AXI read of 004 right after the reset returned 00000204 0, expected
+       00000205 0
+   * - Requests and walker credits driven at R+1 and R+2 as well, where the
+       block may take them
+     - ``reset_core``
+     - slice 2 credit with tag 212 names no waiting request, and walker
+       request 1 on port 0 with only 0 walker credits given
+   * - Walker pool not holding its credits back after a reset with noise
+     - ``reset_core``
+     - walker credit at R+4 while the walker pool held them back
+   * - Core resets of five cycles
+     - ``reset_core``, ``reset_axi``
+     - core reset of 5 cycles applied, the minimum is 4
+   * - Planned number of start states raised beyond reach (forced
+       expectation)
+     - ``reset_core``
+     - the core resets met fewer start states or first accesses than planned
+
+Both reset runs pass without the faults. A hold of the AXI readies that
+starts one ``clk`` edge late (the fault without the core entry register) is
+seen only with no ``clk_axi`` delay, so ``reset_core`` alone would miss it.
+
+The following are not checked. That the selector uses the reset values of
+the weights and the age threshold after G+2 is not seen, because the bench
+does not predict the order of issue. The TLB request and walker credit ports
+have no ready, so a transfer taken during a core reset is seen only by its
+effects. The sweep runs with the traffic stopped, and resets during traffic
+are covered by the other parts. That the first AXI transfer after the AXI
+reset is taken exactly at H+3 is not required, as the specification gives
+H+3 as the earliest edge. The netlist runs of the sign-off command have not
+been made with these runs, and whether the zero-delay ``clk_axi`` of
+``reset_axi`` orders the clock-tree buffers of a netlist correctly is not
+known.
 
 Mutants
 -------
