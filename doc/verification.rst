@@ -224,7 +224,8 @@ registers are written away from their reset values before each transfer.
 
 The reset runs take 3,265 and 26,893 ``clk`` cycles. The bench check of
 ``signoff run signoff/pws.toml --only bench`` reports the figure
-``rtl_simulation_s`` as 3.957 with them, and as 1.637 on the commit before.
+``rtl_simulation_s`` as 3.957 and 3.851 in two runs with them, and as 1.637
+on the commit before.
 
 Each check was seen to fail on a deliberate fault planted in a scratch copy of
 the RTL and bench outside the repository, one fault at a time, selected by a
@@ -341,28 +342,34 @@ Mutants
 The mutants check of the sign-off command inverts or sticks single bits of the
 RTL and runs the bench on each. The results below are from
 ``signoff run signoff/pws.toml --only mutants -j 2``, run on commit a33f024
-before the ``match`` run was added and on commit f516287 with it.
+before the ``match`` run was added, on commit f516287 with it, and on commit
+0f8fd62 with the extended reset runs (there together with coverage, which
+gave 840 of 840 lines and 283 of 283 branches).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 36
+   :widths: 22 14 16 24 24
 
    * - Draw
      - Bar
      - a33f024
      - f516287
+     - 0f8fd62
    * - over all modules
      - 26 of 30
      - 27 of 30
+     - 29 of 30
      - 29 of 30
    * - in control logic
      - 14 of 20
      - 18 of 20
      - 19 of 20
+     - 19 of 20
    * - survivors
      -
      - 0, 16, 28, 93, 103
      - 28 and 93, both equivalent as given below
+     - 28 and 93
 
 The allocator survivors of the earlier runs (0, 16 and 103) are now caught by
 the ``match`` run. Survivor 0 stops bank 7 from offering slice 4 in the second
