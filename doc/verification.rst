@@ -224,8 +224,8 @@ registers are written away from their reset values before each transfer.
 
 The reset runs take 3,265 and 26,893 ``clk`` cycles. The bench check of
 ``signoff run signoff/pws.toml --only bench`` reports the figure
-``rtl_simulation_s`` between 3.486 and 3.957 in three runs with them on the
-shared machine, and as 1.637 on the commit before.
+``rtl_simulation_s`` between 3.486 and 3.957 in three runs with them, while
+other jobs loaded the machine, and as 1.637 on the commit before.
 
 Each check was seen to fail on a deliberate fault planted in a scratch copy of
 the RTL and bench outside the repository, one fault at a time, selected by a
