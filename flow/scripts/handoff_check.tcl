@@ -21,17 +21,27 @@ proc quiet {command} {
   }
 }
 
+# a view that is missing or empty stops the read-back
+proc view {name} {
+  set path $::out/$name
+  if {![file exists $path] || [file size $path] == 0} {
+    puts "FAIL: $path is missing or empty"
+    exit 1
+  }
+  return $path
+}
+
 # the hand-off views as the top reads them
 source $::env(FLOW_DIR)/scripts/libraries.tcl
-quiet [list read_verilog $out/pws.v]
+quiet [list read_verilog [view pws.v]]
 quiet {link_design pws}
 foreach corner {slow fast} {
-  quiet [list read_spef -corner $corner $out/pws_$corner.spef]
+  quiet [list read_spef -corner $corner [view pws_$corner.spef]]
 }
-quiet [list read_sdc $out/pws_$mode.sdc]
+quiet [list read_sdc [view pws_$mode.sdc]]
 
 # the figures of the block's own constraints on its database
-set file [open $out/timing_$mode.rpt]
+set file [open [view timing_$mode.rpt]]
 set checked 0
 while {[gets $file line] >= 0} {
   if {![regexp {^(\w+)\s+(max|min)\s+WNS\s+(\S+) ps\s+TNS\s+(\S+) ps$} $line -> corner side wns tns]} {
@@ -52,22 +62,22 @@ if {$checked != 4} {
 }
 
 # timing models, written from the functional constraints
-# key {pin timing_type table}, value the table's first entry
+# key {related pin, timing type, table}, value the table's first entry
 proc model_arcs {file_name} {
   set arcs {}
   set pin ""
-  set type ""
-  set table ""
   set file [open $file_name]
   while {[gets $file line] >= 0} {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
       dict set arcs $pin {}
+      set related ""
       set type ""
       set table ""
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
     } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
     } elseif {[regexp {^\s*(\w+)\((\w*)\) \{} $line -> table]} {
     } elseif {[regexp {^\s*values\("\s*([-0-9.eE]+)} $line -> value]} {
-      dict set arcs $pin [list $type $table] $value
+      dict set arcs $pin [list $related $type $table] $value
     }
   }
   close $file
@@ -76,13 +86,13 @@ proc model_arcs {file_name} {
 
 if {$mode eq "func"} {
   foreach corner {slow fast} {
-    quiet [list read_liberty -corner $corner $out/pws_$corner.lib]
-    set arcs($corner) [model_arcs $out/pws_$corner.lib]
+    quiet [list read_liberty -corner $corner [view pws_$corner.lib]]
+    set arcs($corner) [model_arcs [view pws_$corner.lib]]
   }
 
   # supplies are pins of the model and not ports of the netlist
   set supplies {}
-  set file [open $out/pws.lef]
+  set file [open [view pws.lef]]
   foreach {all name use} [regexp -all -inline {\n  PIN (\S+)\n    DIRECTION \w+ ;\n    USE (POWER|GROUND) ;} [read $file]] {
     dict set supplies $name 1
   }
@@ -138,11 +148,12 @@ if {$mode eq "func"} {
       continue
     }
     dict for {key slow} $tables {
-      lassign $key type table
+      lassign $key related type table
       if {$type in {rising_edge falling_edge min_clock_tree_path max_clock_tree_path} && $table in {cell_rise cell_fall}} {
-        if {[dict get $fast $key] >= $slow} {
+        set fast_delay [dict get $fast $key]
+        if {$fast_delay >= $slow} {
           if {$slower < 10} {
-            fail "pin $pin $type $table is [dict get $fast $key] ps at the fast corner and $slow ps at the slow one"
+            fail "pin $pin $type $table is $fast_delay ps at the fast corner and $slow ps at the slow one"
           }
           incr slower
         }
@@ -155,6 +166,141 @@ if {$mode eq "func"} {
   }
   puts "$compared delays from the clocks compared between the models, $slower no faster at the fast corner"
   puts "note: [llength $bare] pins without an arc in the functional mode: [lsort -dictionary $bare]"
+
+  # clock arrival at the register clock pins, {clock corner side edge} to the earliest or latest in ps
+  proc clock_extremes {} {
+    sta::worst_slack -max
+    set extremes {}
+    foreach pin [all_registers -clock_pins] {
+      set vertex [lindex [$pin vertices] 0]
+      foreach side {min max} {
+        foreach edge {rise fall} {
+          set paths [$vertex path_iterator $edge $side]
+          while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> corner clock mark]} {
+              continue
+            }
+            set edge_time [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
+            set arrival [expr {([$path arrival] - $edge_time) * 1e12}]
+            set key [list $clock $corner $side $edge]
+            if {![dict exists $extremes $key] || [tcl::mathfunc::$side $arrival [dict get $extremes $key]] != [dict get $extremes $key]} {
+              dict set extremes $key $arrival
+            }
+          }
+          $paths finish
+        }
+      }
+    }
+    return $extremes
+  }
+
+  # netlist arrival at the outputs, {corner side edge port} to ps
+  proc output_arrivals {} {
+    set arrivals {}
+    foreach corner {slow fast} {
+      foreach side {min max} {
+        foreach edge {rise fall} {
+          foreach end [find_timing_paths -${edge}_to [all_outputs] -corner $corner -path_delay $side \
+              -group_path_count 100000 -endpoint_path_count 1] {
+            dict set arrivals [list $corner $side $edge [get_full_name [$end pin]]] [expr {[$end data_arrival_time] * 1e12}]
+          }
+        }
+      }
+    }
+    return $arrivals
+  }
+
+  # models against the netlist
+  # write_timing_model leaves the derate off the clock tree arcs, so those are checked against the netlist with the
+  # clock network underated. A model that counted a driver on the clock port is off in every one of them (10 ps
+  # at the fast corner). timing_model.rpt holds the arrivals at the outputs of a top that instantiates the
+  # models, with propagated clocks and 4 fF on each output, against the netlist with the block's derates. A model
+  # written with another corner's cells is 100 ps or more off at every output. Single outputs differ by up to
+  # about 30 ps in either direction, since a model lumps the wire from the last cell to the port and its clock part
+  # is underated, so they are held to 40 ps.
+  set model {}
+  set file [open [view timing_model.rpt]]
+  while {[gets $file line] >= 0} {
+    if {[llength $line] != 4} {
+      fail "unparsed line in timing_model.rpt: $line"
+      continue
+    }
+    lassign $line corner edge name arrival
+    dict set model $corner $edge $name $arrival
+  }
+  close $file
+
+  set derated_extremes [clock_extremes]
+  set derated [output_arrivals]
+  set_timing_derate -clock -early 1.0
+  set_timing_derate -clock -late 1.0
+  set underated_extremes [clock_extremes]
+
+  foreach corner {slow fast} {
+    foreach clock {clk clk_axi} {
+      foreach side {min max} {
+        foreach edge {rise fall} {
+          set key [list {} ${side}_clock_tree_path cell_$edge]
+          set netlist_key [list $clock $corner $side $edge]
+          if {![dict exists $arcs($corner) $clock $key] || ![dict exists $underated_extremes $netlist_key]} {
+            fail "no $side clock tree $edge of $clock at the $corner corner in pws_$corner.lib or the netlist"
+            continue
+          }
+          set arc [dict get $arcs($corner) $clock $key]
+          set netlist [dict get $underated_extremes $netlist_key]
+          puts [format "%-5s %-7s %s %s clock tree %7.1f ps in pws_%s.lib, %7.1f ps in the netlist, %7.1f ps with the block's derates" \
+            $corner $clock $side $edge $arc $corner $netlist [dict get $derated_extremes $netlist_key]]
+          if {abs($arc - $netlist) > 1.0} {
+            fail "$side clock tree $edge of $clock is [format %+.1f [expr {$arc - $netlist}]] ps off the netlist in pws_$corner.lib"
+          }
+        }
+      }
+    }
+
+    set offsets {}
+    set early_worst {0 ""}
+    set far 0
+    foreach edge {rise fall} {
+      foreach port [all_outputs] {
+        set name [get_full_name $port]
+        set key [list $corner max $edge $name]
+        if {![dict exists $derated $key]} {
+          continue
+        }
+        if {![dict exists $model $corner $edge $name]} {
+          fail "$name $edge has an arrival in the netlist at the $corner corner and none through the models"
+          continue
+        }
+        set through [dict get $model $corner $edge $name]
+        set offset [expr {$through - [dict get $derated $key]}]
+        lappend offsets $offset
+        if {abs($offset) > 40} {
+          if {$far < 10} {
+            fail [format "%s %s clock to output is %.1f ps through pws_%s.lib, %+.1f ps off the netlist" \
+              $name $edge $through $corner $offset]
+          }
+          incr far
+        }
+        set early_key [list $corner min $edge $name]
+        if {[dict exists $derated $early_key] && $through - [dict get $derated $early_key] > [lindex $early_worst 0]} {
+          set early_worst [list [expr {$through - [dict get $derated $early_key]}] "$name $edge"]
+        }
+      }
+    }
+    if {$far > 10} {
+      fail "[expr {$far - 10}] more outputs whose clock to output through pws_$corner.lib is over 40 ps off the netlist"
+    }
+    if {![llength $offsets]} {
+      fail "no clock-to-output delay of pws_$corner.lib compared with the netlist"
+      continue
+    }
+    set sorted [lsort -real $offsets]
+    puts [format "%s: %d clock-to-output delays through the model against the netlist, median %+.1f ps, from %+.1f to %+.1f ps" \
+      $corner [llength $sorted] [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted 0] [lindex $sorted end]]
+    puts [format "note: %s model clock to output up to %.1f ps above the early arrival of the netlist (%s)" \
+      $corner {*}$early_worst]
+  }
 }
 
 if {$failures} {
