@@ -168,8 +168,7 @@ ci:
 # views for the top: abstract, netlists, timing models and parasitics by corner, constraints by mode, pin order
 HANDOFF := $(BUILD)/handoff
 handoff: $(BUILD)/6_final.gds
-	DB=$(BUILD)/6_final.odb HANDOFF=$(HANDOFF) LOGS=$(LOGS) THREADS=3 bash flow/scripts/handoff.sh
-	cp $(BUILD)/6_final.gds $(HANDOFF)/pws.gds
+	DB=$(BUILD)/6_final.odb GDS=$(BUILD)/6_final.gds HANDOFF=$(HANDOFF) LOGS=$(LOGS) THREADS=3 bash flow/scripts/handoff.sh
 
 # sign-off of the routed block and the project's own checks, each run even when an earlier one fails
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures)
@@ -179,9 +178,9 @@ signoff: $(BUILD)/6_final.gds
 	@failed=0; \
 	signoff run signoff/pws.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pws > $(LOGS)/signoff.log 2>&1 || failed=$$((failed + 1)); \
 	tail -n 40 $(LOGS)/signoff.log; \
-	DB=$(BUILD)/6_final.odb HANDOFF=$(HANDOFF) LOGS=$(LOGS) THREADS=3 bash flow/scripts/handoff.sh > $(LOGS)/handoff.out 2>&1 \
-	  && cp $(BUILD)/6_final.gds $(HANDOFF)/pws.gds || { failed=$$((failed + 1)); echo "failed: handoff"; }; \
-	tail -n 12 $(LOGS)/handoff.out; \
+	DB=$(BUILD)/6_final.odb GDS=$(BUILD)/6_final.gds HANDOFF=$(HANDOFF) LOGS=$(LOGS) THREADS=3 bash flow/scripts/handoff.sh \
+	  > $(LOGS)/handoff.out 2>&1 || { failed=$$((failed + 1)); echo "failed: handoff"; }; \
+	tail -n 16 $(LOGS)/handoff.out; \
 	bash tb/scan/run.sh $(BUILD)/6_final.v > $(LOGS)/scan.log 2>&1 || { failed=$$((failed + 1)); echo "failed: scan"; }; \
 	tail -n 20 $(LOGS)/scan.log; \
 	SLOW_SPEF=$(HANDOFF)/pws_slow.spef FAST_SPEF=$(HANDOFF)/pws_fast.spef CHECK_LOGS=$(LOGS)/checks \

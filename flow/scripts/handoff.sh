@@ -1,17 +1,27 @@
 #!/bin/bash
 set -euo pipefail
 
-: "${DB:?}" "${HANDOFF:?}" "${REPORTS:?}" "${FLOW_DIR:?}" "${PLATFORM_DIR:?}"
+: "${DB:?}" "${GDS:?}" "${HANDOFF:?}" "${FLOW_DIR:?}" "${PLATFORM_DIR:?}"
 threads=${THREADS:-3}
 logs=${LOGS:-$HANDOFF}
+root=$(cd "$FLOW_DIR/.." && pwd)
+export PIN_ORDER=${PIN_ORDER:-$root/doc/pws_pins.txt}
 mkdir -p "$HANDOFF" "$logs"
-rm -f "$HANDOFF"/pws*.{lef,v,lib,spef,sdc} "$HANDOFF"/timing_*.rpt "$HANDOFF"/pins.rpt
+rm -f "$HANDOFF"/pws*.{gds,lef,v,lib,spef,sdc,txt} "$HANDOFF"/timing_*.rpt
 
-cp "$REPORTS/pins.rpt" "$HANDOFF/pins.rpt"
+# A session of the full block takes a few GB, and the detailed router can take nearly all of the machine, so a
+# session is not started without that much memory to spare.
+min_available_gb=${MIN_AVAILABLE_GB:-12}
 
 run() {
   local name=$1
   shift
+  local available
+  available=$(awk '/^MemAvailable:/ {print int($2 / 1048576)}' /proc/meminfo)
+  if [ "$available" -lt "$min_available_gb" ]; then
+    echo "handoff $name not started: $available GB of memory available, $min_available_gb GB needed"
+    exit 1
+  fi
   local start=$SECONDS
   if ! "$@" > "$logs/handoff_$name.log" 2>&1; then
     grep -E '^FAIL' "$logs/handoff_$name.log" || tail -n 20 "$logs/handoff_$name.log"
@@ -23,12 +33,31 @@ run() {
 }
 
 # views
+cp "$GDS" "$HANDOFF/pws.gds"
+
 # the constraints are resolved against the parasitics of the two timing views, so those run first
 for view in layout slow fast func shift; do
   run "$view" env VIEW="$view" openroad -no_init -threads "$threads" -exit "$FLOW_DIR/scripts/handoff_views.tcl"
 done
 
 # read-back
+views="pws.gds pws.lef pws_pins.txt pws.v pws_pg.v pws_slow.lib pws_fast.lib pws_slow.spef pws_fast.spef"
+views="$views pws_func.sdc pws_shift.sdc timing_func.rpt timing_shift.rpt"
+missing=0
+for view in $views; do
+  if [ ! -s "$HANDOFF/$view" ]; then
+    echo "FAIL: $HANDOFF/$view is missing or empty"
+    missing=$((missing + 1))
+  fi
+done
+if [ $missing -ne 0 ]; then
+  echo "handoff read-back not started: $missing views missing or empty"
+  exit 1
+fi
+
+run check_gds "${PYTHON_EXE:-python3}" "$FLOW_DIR/scripts/handoff_gds.py" "$HANDOFF"
+run check_top openroad -no_init -threads "$threads" -exit "$FLOW_DIR/scripts/handoff_top.tcl"
+run check_pg openroad -no_init -threads "$threads" -exit "$FLOW_DIR/scripts/handoff_pg.tcl"
 for mode in func shift; do
   run "check_$mode" env MODE="$mode" sta -no_init -threads "$threads" -exit "$FLOW_DIR/scripts/handoff_check.tcl"
 done

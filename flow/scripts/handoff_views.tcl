@@ -5,8 +5,8 @@ set platform $::env(PLATFORM_DIR)
 file mkdir $out
 
 # libraries
-# With both corners loaded, write_timing_model gave the fast model the slow clock-to-output, so a model session
-# reads the libraries of its own corner only.
+# With both corners loaded, write_timing_model -scene fast gives the fast model the clock-to-output delays of the
+# slow corner, so a model session reads the libraries of its own corner only.
 if {$view in {slow fast}} {
   set process [dict get {slow SS fast FF} $view]
   set lib_dir $platform/lib/NLDM
@@ -142,18 +142,137 @@ if {$view eq "layout"} {
   }
   puts "[llength $shapes] M7 shapes of the block, $outside outside the obstruction"
 
-  # pins where the pin order puts them
-  set order {}
-  set file [open $out/pins.rpt]
-  while {[gets $file line] >= 0} {
-    if {[llength $line] != 4} {
-      fail "unparsed line in pins.rpt: $line"
+  # M1 to M6 obstructed whole
+  set whole {}
+  foreach rect [lef_rects $out/pws.lef {M1 M2 M3 M4 M5 M6}] {
+    lassign $rect owner use layer x0 y0 x1 y1
+    if {$owner eq "OBS" && [list $x0 $y0 $x1 $y1] eq [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} {
+      dict set whole $layer 1
+    }
+  }
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    if {![dict exists $whole $layer]} {
+      fail "$layer is not obstructed over the whole die in the abstract"
+    }
+  }
+
+  # supply pins on the M7 straps
+  foreach net {VDD VSS} {
+    set straps {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $m7} {
+          lappend straps [list $net M7 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set pins [lmap rect [lef_rects $out/pws.lef M7] {
+      if {[lindex $rect 0] ne $net} continue
+      concat [lindex $rect 0] [lrange $rect 2 end]
+    }]
+    if {![llength $straps] || [lsort $straps] ne [lsort $pins]} {
+      fail "$net has [llength $straps] M7 straps in the layout and [llength $pins] M7 rectangles in the abstract, not the same"
+    }
+    puts "$net: [llength $pins] M7 strap pins"
+  }
+
+  # pin order
+  # North runs west to east, east south to north and west north to south, as the pins were placed. The slice of
+  # a TLB port bit and the port of a walker port bit follow from the bit and the field width.
+  proc port_group {name} {
+    set widths {tlb_req_data 54 tlb_req_credit_tag 8 tlb_cpl_data 22 wlk_req_data 51 wlk_cpl_data 12}
+    if {![regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+      return {west 0}
+    }
+    set group [expr {[dict exists $widths $bus] ? $bit / [dict get $widths $bus] : $bit}]
+    switch -glob $bus {
+      tlb_* { return [list north $group] }
+      wlk_* { return [list east $group] }
+      default { return {west 0} }
+    }
+  }
+
+  set edges {north {} east {} south {} west {}}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
       continue
     }
-    lassign $line name layer x y
-    dict set order $name [list $layer [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+    set boxes [concat {*}[lmap bpin [$bterm getBPins] {$bpin getBoxes}]]
+    if {[llength $boxes] != 1} {
+      fail "port $name has [llength $boxes] pin shapes, not one"
+      continue
+    }
+    set box [lindex $boxes 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box yMax] == [$die yMax]} {
+      set edge north
+      set key $x
+    } elseif {[$box xMax] == [$die xMax]} {
+      set edge east
+      set key $y
+    } elseif {[$box yMin] == [$die yMin]} {
+      set edge south
+      set key $x
+    } elseif {[$box xMin] == [$die xMin]} {
+      set edge west
+      set key [expr {-$y}]
+    } else {
+      fail "port $name is not at the die edge"
+      continue
+    }
+    lassign [port_group $name] side group
+    if {$edge ne $side} {
+      fail "port $name is on the $edge edge, not the $side edge"
+    }
+    dict lappend edges $edge [list $key $group $name [[$box getTechLayer] getName] [microns $x] [microns $y]]
+  }
+
+  set file [open $out/pws_pins.txt w]
+  puts $file "# pin order of pws, written by flow/scripts/handoff_views.tcl from the final database"
+  puts $file "# edge, place along the edge, port, layer, pin centre x and y (um)"
+  dict for {edge pins} $edges {
+    set place 0
+    set last -1
+    foreach pin [lsort -integer -index 0 $pins] {
+      lassign $pin key group name layer x y
+      if {$group < $last} {
+        set unit [expr {$edge eq "north" ? "slice" : "port"}]
+        fail "port $name of $unit $group comes after $unit $last along the $edge edge"
+      }
+      set last $group
+      puts $file [format "%-5s %4d  %-24s %-3s %9.3f %9.3f" $edge [incr place] $name $layer $x $y]
+    }
   }
   close $file
+
+  # the pin order given to the top
+  # The committed copy is what the top has planned its side of the pins with, so any move fails here until it
+  # is renewed from this file.
+  proc order_lines {file_name} {
+    set file [open $file_name]
+    set lines [lsearch -all -inline -not -regexp [split [string trim [read $file]] "\n"] {^#}]
+    close $file
+    return $lines
+  }
+  set written [order_lines $out/pws_pins.txt]
+  if {![file exists $::env(PIN_ORDER)]} {
+    fail "no committed pin order at $::env(PIN_ORDER)"
+  } elseif {[set committed [order_lines $::env(PIN_ORDER)]] ne $written} {
+    set index 0
+    while {[lindex $committed $index] eq [lindex $written $index]} {
+      incr index
+    }
+    fail "pin order differs from $::env(PIN_ORDER) from its line [expr {$index + 1}] of ports: [lindex $written $index]"
+  }
+
+  # pins of the abstract where the pin order puts them
+  set order {}
+  foreach line $written {
+    lassign $line edge place name layer x y
+    dict set order $name [list $layer [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+  }
   set found {}
   foreach rect [lef_rects $out/pws.lef [lsort -unique [lmap place [dict values $order] {lindex $place 0}]]] {
     lassign $rect name use layer x0 y0 x1 y1
@@ -258,16 +377,41 @@ if {$view in {slow fast}} {
   }
 }
 
+# constraints without drivers on the clock ports
+# write_timing_model counts a port's driving cell into every arc from that port, and for a clock port that is
+# every arc of the model (about 25 ps). The top drives the clock pins from its own tree, so no view takes a driving
+# cell on a clock port. The models take none on any port, because the top times its drivers itself and a driver
+# counted into the scalar hold arcs would shorten them. OpenSTA can't remove a driving cell once set, so
+# set_driving_cell is filtered while the constraints are read.
+rename ::set_driving_cell ::handoff_set_driving_cell
+proc ::set_driving_cell {args} {
+  if {$::view in {slow fast}} {
+    return
+  }
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clock_ports [get_full_name $source] 1
+    }
+  }
+  set ports {}
+  foreach port [lindex $args end] {
+    if {![dict exists $clock_ports [get_full_name $port]]} {
+      lappend ports $port
+    }
+  }
+  if {[llength $ports]} {
+    ::handoff_set_driving_cell {*}[lrange $args 0 end-1] $ports
+  }
+}
+set mode_sdc [expr {$view eq "shift" ? "shift" : "func"}]
+read_sdc $::env(FLOW_DIR)/constraints/$mode_sdc.sdc
+rename ::set_driving_cell {}
+rename ::handoff_set_driving_cell ::set_driving_cell
+
 # timing model
-# write_timing_model counts a port's driving cell into every arc and keeps the source latency of the clocks, and
-# the top times both itself. OpenSTA can't remove a driving cell, so set_driving_cell is skipped while the
-# constraints are read.
+# The top times its clock arrival at the pins itself, so the source latency is 0.
 if {$view in {slow fast}} {
-  rename ::set_driving_cell ::handoff_set_driving_cell
-  proc ::set_driving_cell {args} {}
-  read_sdc $::env(FLOW_DIR)/constraints/func.sdc
-  rename ::set_driving_cell {}
-  rename ::handoff_set_driving_cell ::set_driving_cell
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name pws_$view -cell_name pws $out/pws_$view.lib
   exit
@@ -276,7 +420,6 @@ if {$view in {slow fast}} {
 # constraints
 # The mode's constraints measure the clock arrival through a tool file of this machine. write_sdc keeps what that
 # resolved, a reference register for every port delay, so the copy stands alone.
-read_sdc $::env(FLOW_DIR)/constraints/$view.sdc
 write_sdc -no_timestamp $out/pws_$view.sdc
 
 # write_sdc leaves the units to the reader, and its figures are in ps and fF
