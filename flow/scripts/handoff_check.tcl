@@ -212,13 +212,13 @@ if {$mode eq "func"} {
   }
 
   # models against the netlist
-  # write_timing_model leaves the derate off the clock tree arcs, so those are checked against the netlist with the
-  # clock network underated. A model that counted a driver on the clock port is off in every one of them (10 ps
+  # write_timing_model leaves the derate off the clock tree arcs, so those are checked against the netlist with no
+  # derate on the clock network. A model that counted a driver on the clock port is off in every one of them (10 ps
   # at the fast corner). timing_model.rpt holds the arrivals at the outputs of a top that instantiates the
-  # models, with propagated clocks and 4 fF on each output, against the netlist with the block's derates. A model
-  # written with another corner's cells is 100 ps or more off at every output. Single outputs differ by up to
-  # about 30 ps in either direction, since a model lumps the wire from the last cell to the port and its clock part
-  # is underated, so they are held to 40 ps.
+  # models, with propagated clocks and 4 fF on each output, and they are compared with the netlist timed with the
+  # block's derates. A model written with another corner's cells is 100 ps or more off at every output. Single outputs differ by up to
+  # about 30 ps in either direction, since a model lumps the wire from the last cell to the port and takes no derate
+  # on its clock part, so they are held to 40 ps.
   set model {}
   set file [open [view timing_model.rpt]]
   while {[gets $file line] >= 0} {
@@ -235,7 +235,7 @@ if {$mode eq "func"} {
   set derated [output_arrivals]
   set_timing_derate -clock -early 1.0
   set_timing_derate -clock -late 1.0
-  set underated_extremes [clock_extremes]
+  set plain_extremes [clock_extremes]
 
   foreach corner {slow fast} {
     foreach clock {clk clk_axi} {
@@ -243,12 +243,12 @@ if {$mode eq "func"} {
         foreach edge {rise fall} {
           set key [list {} ${side}_clock_tree_path cell_$edge]
           set netlist_key [list $clock $corner $side $edge]
-          if {![dict exists $arcs($corner) $clock $key] || ![dict exists $underated_extremes $netlist_key]} {
+          if {![dict exists $arcs($corner) $clock $key] || ![dict exists $plain_extremes $netlist_key]} {
             fail "no $side clock tree $edge of $clock at the $corner corner in pws_$corner.lib or the netlist"
             continue
           }
           set arc [dict get $arcs($corner) $clock $key]
-          set netlist [dict get $underated_extremes $netlist_key]
+          set netlist [dict get $plain_extremes $netlist_key]
           puts [format "%-5s %-7s %s %s clock tree %7.1f ps in pws_%s.lib, %7.1f ps in the netlist, %7.1f ps with the block's derates" \
             $corner $clock $side $edge $arc $corner $netlist [dict get $derated_extremes $netlist_key]]
           if {abs($arc - $netlist) > 1.0} {
