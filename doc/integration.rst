@@ -3,26 +3,142 @@ Integration notes
 
 ``pws`` is delivered to the top as a hard block of 241.866 um by 201.690 um
 (48,782.0 um2) with its origin at the lower-left corner of the die. The chip
-carries two copies, one in each die half. Signal pins lie on M4 and M5 along
-three edges, the supply pins are the block's M7 straps, and no shape of the
-block lies above M7. Every third M7 track over the block belongs to the
-die-crossing fabric of the top and is left open. Ports and formats are given
-in the interface specification, and clocks, resets and the floorplan in the
-specification.
+carries two copies, one in each die half, both placed at R0. Signal pins lie
+on M4 and M5 along three edges, the supply pins are the block's M7 straps,
+and no shape of the block lies above M7. Every third M7 track over the block
+belongs to the die-crossing fabric of the top and is left open. Ports and
+formats are given in the interface specification, and clocks, resets and the
+floorplan in the specification.
+
+The figures below are from run r09 and from the hand-off views written from
+its final database (run record r09 Routed block and the whole sign-off run,
+section Hand-off views). The block is not
+signed off. Figures of timing, IR drop and power that rest on the register
+files' abstract, typical-only views are estimates, and they are marked so.
+
+Placement on the chip
+---------------------
+
+Both copies must be placed at R0 (N), with the origin of each on a grid of
+1.728 um in x and 8.640 um in y in the top's coordinates. Mirrored and
+rotated placements are not allowed. The rule assumes that the top makes its
+tracks with the kit's track script from its own origin, as the block does,
+that the fabric takes the top's M7 tracks whose index is divisible by three
+(x = 0.016 + 0.192k um), and that the top's rows start on a multiple of
+0.540 um in y with an N row, like the block's. A top with other track offsets
+moves the grid by the same amounts.
+
+The block's tracks are those of the kit's track script, except that M7 keeps
+only the two tracks between reserved ones. The pitches are those of the ASAP7
+technology LEF as installed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 26 26 26
+
+   * - Layer
+     - Direction
+     - Pitch in the technology LEF (um)
+     - Block tracks (um)
+     - Origin at R0 must be a multiple of
+   * - M1
+     - vertical
+     - 0.036
+     - x = 0.009 + 0.036k
+     - 0.036 in x
+   * - M2
+     - horizontal
+     - 0.036, the first and last 0.045 from a row edge
+     - y = 0.045, 0.081, 0.117, 0.153, 0.189, 0.225 and 0.270, repeated
+       every 0.270
+     - 0.270 in y
+   * - M3
+     - vertical
+     - 0.036
+     - x = 0.009 + 0.036k
+     - 0.036 in x
+   * - M4
+     - horizontal
+     - 0.048
+     - y = 0.012 + 0.048k
+     - 0.048 in y
+   * - M5
+     - vertical
+     - 0.048
+     - x = 0.012 + 0.048k
+     - 0.048 in x
+   * - M6
+     - horizontal
+     - 0.064
+     - y = 0.016 + 0.064k
+     - 0.064 in y
+   * - M7
+     - vertical
+     - 0.064
+     - x = 0.080 + 0.192k and 0.144 + 0.192k, fabric at 0.016 + 0.192k
+     - 0.192 in x
+   * - rows
+     -
+     - site 0.054 by 0.270
+     - from (2.160, 2.160), N and FS in turn
+     - 0.054 in x, 0.540 in y
+
+The tracks of the other direction on each layer (M1 and M3 in y at 0.036, M2
+and M4 in x at 0.036, M5 in y at 0.048, M6 in x at 0.048, M7 in y at 0.064)
+add no further condition. At R0 a block line at a + kp lands at X + a + kp,
+which is a top line exactly when the origin X is a multiple of p. The least
+common multiple of 0.036, 0.048, 0.054, 0.064 and 0.192 is 1.728 um, and
+that of 0.036, 0.048, 0.064, 0.270 and 0.540 is 8.640 um. The signal pins
+then sit on the top's tracks too, the north pins on M5 tracks (x = 7.020 um
+is 0.012 + 146 x 0.048) and the east and west pins on M4 tracks (y = 75.756
+um is 0.012 + 1578 x 0.048).
+
+Mirrored about the vertical axis (MY), a block line at a + kp lands at
+X + 241.866 - a - kp, which is a top line when X + 241.866 - 2a is a multiple
+of p.
+
+- The fabric tracks (a = 0.016, p = 0.192) land at X + 0.122 + 0.192k, since
+  241.850 = 1259 x 0.192 + 0.122. They reach the top's fabric tracks only
+  for X = 0.086 + 0.192n (0.016 - 0.122 = -0.106).
+- The M5 tracks (a = 0.012, p = 0.048) need X = 0.030 + 0.048n, since
+  241.842 = 5038 x 0.048 + 0.018.
+- 0.016 divides both 0.192 and 0.048, and 0.086 leaves 0.006 where 0.030
+  leaves 0.014, so no origin serves both. The M1 to M4 tracks need X to be a
+  multiple of 0.036, hence of 0.004, while 0.086 + 0.192n leaves 0.002 on
+  0.004, a second conflict.
+
+Mirrored about the horizontal axis (MX), the M4 tracks need
+Y = 0.030 + 0.048n (201.666 = 4201 x 0.048 + 0.018) and the M6 tracks need
+Y = 0.006 + 0.064n (201.658 = 3150 x 0.064 + 0.058), which leave 0.014 and
+0.006 on 0.016. R180 combines both mirrors, and a rotation by 90 degrees
+would turn the fabric tracks horizontal. The hand-off check of the top
+(``flow/scripts/handoff_top.tcl``) repeats this count over every origin
+within one grid cell, from the top's own track grids and rows, and found
+x = 0 and y = 0 alone at R0 and no origin for MY or MX (r09 views).
+
+Because neither copy can be mirrored, both copies have their walker ports
+on the east edge, at y = 75.756 to 130.668 um above their origin. A chip
+whose two halves are mirror images cannot have both walker ports facing the
+walker pool. The walker pool of each half must sit east of its copy, or the
+walker links of one copy must cross the 241.866 um of the block on M8 and M9,
+which the block leaves free, or run around it. Either way the wire and its
+repeaters must fit in the 390 ps that the walker ports leave to the top
+(section Port budgets).
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the block to GDS and writes the views to
-``build/flow/handoff/``. ``flow/scripts/handoff.sh`` writes each view in an
-OpenROAD session of its own (``flow/scripts/handoff_views.tcl``) and then
-reads the views back in OpenSTA as the top reads them
-(``flow/scripts/handoff_check.tcl``). It stops at the first session that
-fails and prints its FAIL lines, and the logs are kept in
-``build/flow/logs/``. The timing sessions refuse a database without routing
-or without a built clock tree. With ``ESTIMATE=1`` they accept one and take
-placement parasitics or ideal clocks instead, and the log notes it. Such
-views are for trials only.
+``build/flow/handoff/`` from the final database of the run alone
+(``DB``, ``GDS`` and ``HANDOFF`` in the Makefile). ``flow/scripts/handoff.sh``
+writes each view in an OpenROAD session of its own
+(``flow/scripts/handoff_views.tcl``) and then loads the views as the top
+does. It starts no session with less than 12 GB of memory available, stops
+at the first session that fails and prints its FAIL lines, and keeps the
+logs in ``build/flow/logs/``. The timing sessions refuse a database without
+routing or without a built clock tree. With ``ESTIMATE=1`` they accept one
+and take placement parasitics or ideal clocks instead, and the log notes
+it. Such views are for trials only.
 
 .. list-table::
    :header-rows: 1
@@ -34,37 +150,62 @@ views are for trials only.
      - layout of the routed block, in which the register files are cells
        without layout, because the kit has none for them
    * - ``pws.lef``
-     - abstract with M1 to M6 obstructed whole and M7 obstructed track by
-       track, signal and supply pins
+     - abstract with M1 to M6 obstructed whole, M7 obstructed track by track
+       with the fabric tracks open, signal and supply pins
+   * - ``pws_pins.txt``
+     - pin order, one port bit a line with its edge, its place along the
+       edge, its layer and the centre of its pin in um
    * - ``pws.v``
-     - netlist for timing, without taps, fill and decaps, which have no
-       signal pin and no timing view
+     - netlist without taps, fill and decaps, which have no signal pin and
+       no timing view
    * - ``pws_pg.v``
-     - netlist with supplies, every instance of the layout
+     - netlist with supplies and every instance of the layout
    * - ``pws_slow.lib``, ``pws_fast.lib``
      - timing models (libraries ``pws_slow`` and ``pws_fast``, cell ``pws``)
-       written from the ``func`` constraints
+       written from the ``func`` constraints at SS and FF
    * - ``pws_slow.spef``, ``pws_fast.spef``
      - parasitics extracted from the routed database
    * - ``pws_func.sdc``, ``pws_shift.sdc``
      - the block's constraints by mode, as read on the routed database
-   * - ``pins.rpt``
-     - pin order, one port bit a line with its layer and the centre of its
-       pin in um
    * - ``timing_func.rpt``, ``timing_shift.rpt``
      - WNS and TNS of each mode at both corners, for the read-back
+   * - ``timing_model.rpt``
+     - clock-to-output arrivals through the models in a top, for the
+       read-back
+
+The pin order runs west to east on the north edge, south to north on the
+east edge and north to south on the west edge. ``doc/pws_pins.txt`` is the
+committed copy, written by ``flow/scripts/handoff_views.tcl`` from the final
+database of run r09, and the layout session fails when the hand-off views
+differ from it in any line.
 
 Each timing model is written in a session that reads the libraries of its
-corner only. With both corners loaded, the fast model took the
-clock-to-output delays of the slow corner. The driving cell of the
-constraints is left out and the clock source latency is set to 0, because
-the top times its drivers and its clock arrival at the pins itself. The
-block's derates are applied in the model arcs (5% on cells and nets and a
-further 10% on the register files), so the top must not derate the ``pws``
-instance again. The register files have typical-only abstract views, and
-every figure that rests on them is an estimate. The models hold the
-``func`` mode only. The top times ``shift`` flat, from ``pws.v``, the SPEF
-files and ``pws_shift.sdc``.
+corner alone. With both corners loaded, ``write_timing_model -scene fast``
+gives the fast model the clock-to-output delays of the slow corner. On the
+r09 database its clock-to-output tables averaged 478.9 ps at their smallest
+load, against 279.5 ps in the fast model written alone and 462.8 ps in the
+slow one. No view takes a driving cell on a clock port, because the top drives the clock pins from its own tree and
+``write_timing_model`` counts such a driver into every arc. The models take
+no driving cell on any port, since the top times its drivers itself and a
+driver counted into the scalar hold arcs would shorten them. The clock
+source latency of the models is 0. The SDC files keep ``BUFx4_ASAP7_75t_L``
+on the data inputs and 4 fF on every port, as the block was closed.
+
+The models carry the block's derates (5% on cells and nets and a further 10%
+on the register files) on the data paths only. ``write_timing_model`` leaves
+the derate off the clock network, in the clock tree arcs and in the clock
+part of each clock-to-output arc. Timed through the models in a top with 4 fF on
+each output, the clock-to-output delays differ from the netlist with the
+block's derates by a median of -7.4 ps at SS (-26.6 to +11.4 ps) and -6.2 ps
+at FF (-18.0 to +2.4 ps), r09, an estimate. The models hold the late arrival
+only, which the top also uses for hold. It is up to 76.9 ps above the early
+arrival of the netlist at SS and 38.4 ps at FF (r09, estimate). Hold on paths
+from ``pws`` outputs must therefore be timed flat, from ``pws.v``, the SPEF
+files and ``pws_func.sdc``, or carry an extra hold margin of 77 ps at SS and
+40 ps at FF. The top must not derate the ``pws`` instance again for setup, and it should add
+27 ps of setup margin on paths from ``pws`` outputs to cover the spread at
+SS. The models hold the ``func`` mode only. The top times ``shift`` flat,
+from ``pws.v``, the SPEF files and ``pws_shift.sdc``.
 
 The kit has one set of extraction rules, so both SPEF files hold the same
 parasitics and only the cell libraries differ between corners. The
@@ -73,20 +214,55 @@ count from while they are read (section Port budgets). ``write_sdc`` keeps
 that pin in the copies, so they stand alone, and a ``set_units`` line for
 ps and fF is added, since ``write_sdc`` leaves the units to the reader.
 
-The layout session fails when an M7 rectangle of the abstract lies within
-spacing of a reserved track, when the abstract holds anything on V7 or above,
-when an M7 shape of the routed block is not covered by an M7 obstruction of
-the abstract, or when a signal pin differs from the pin order in name, layer
-or centre. The read-back loads the kit's libraries, ``pws.v``, both SPEF
-files and the SDC of each mode, and fails on any warning and on a WNS or TNS
-of a corner and side that differs by more than 0.01 ps from the block's
-figure. For ``func`` it also fails when the ports of ``pws.v`` and the pins
-of a model differ in name or direction (supplies aside), when the two models
-differ in the arcs of a pin, or when a delay from a clock is not smaller at
-the fast corner. Any failure stops ``make handoff``.
+The views are checked in these sessions. Any failure stops ``make handoff``.
 
-No routed database has been built yet, so the views have not been written
-from one and the read-back has not run on them.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Session
+     - Fails when
+   * - ``layout``
+     - an M7 rectangle of the abstract lies within spacing of a fabric
+       track, the abstract holds anything on V7 or above, an M7 shape of the
+       routed block is not under an M7 obstruction, M1 to M6 are not
+       obstructed whole, the ``VDD`` or ``VSS`` pins differ from the M7
+       straps, a port has other than one pin shape at the die edge, a port
+       lies on another edge than its interface's, a north pin is out of
+       slice order or an east pin out of port order, a pin of the abstract
+       differs from the pin order, or the pin order differs from
+       ``doc/pws_pins.txt``
+   * - ``check_gds``
+     - the GDS has another top cell than ``pws``, its outline differs from
+       the abstract, it holds a shape on V7 or above or an M7 shape within
+       spacing of a fabric track, or a pin label is missing, off its pin
+       shape or away from the pin order
+   * - ``check_top``
+     - in a top with both copies at R0 on the grid above, read from the
+       technology LEF, ``pws.lef`` and both models, a pin or M7 obstruction
+       is off the top's tracks, a fabric track is closed, the rows are off
+       the top's sites, an origin other than 0 within one grid cell aligns
+       every layer at R0, a mirrored copy can be aligned, or no path is
+       timed through the models
+   * - ``check_pg``
+     - ``pws_pg.v`` does not link against the kit's LEF files, its ports
+       differ from the pin order, or a supply pin of an instance is off its
+       rail
+   * - ``check_func``, ``check_shift``
+     - loading the kit's libraries, ``pws.v``, both SPEF files and the SDC of
+       the mode gives a warning, or a WNS or TNS differs by more than
+       0.01 ps from the block's figure
+   * - ``check_func``
+     - the ports of ``pws.v`` and the pins of a model differ (supplies
+       aside), the two models differ in the arcs of a pin, a delay from a
+       clock is not smaller at FF, a clock tree arc differs by more than
+       1 ps from the netlist without the derate on the clock network, or a
+       clock-to-output delay through a model is more than 40 ps off the
+       netlist
+
+Every session also fails on a view that is missing or empty. The read-back
+was run on the views of the r09 database and passed, and each check was seen
+to fail on a bad or empty view (runs, r09).
 
 Outline and pins
 ----------------
@@ -122,19 +298,19 @@ order below, with each bus from its lowest bit.
      - M4
      - 143
      - North to south, y from 195.180 to 36.876 um, in the stretches that
-       the west banks leave free. The AXI4-Lite port by channel (write address, write data, write
-       response, read address, read data), valid and ready first, then
-       ``axi_rst_n``, ``clk_axi``, ``clk``, ``rst_n``, ``scan_en`` and
-       ``scan_in[i]``, ``scan_out[i]`` for i from 0 to 15.
+       the west banks leave free. The AXI4-Lite port by channel (write
+       address, write data, write response, read address, read data), valid
+       and ready first, then ``axi_rst_n``, ``clk_axi``, ``clk``, ``rst_n``,
+       ``scan_en`` and ``scan_in[i]``, ``scan_out[i]`` for i from 0 to 15.
 
 Every third M7 track, at x = 0.016 + 0.192k um for k from 0 to 1,259, is
-reserved for the top. The block's M7 grid (0.064 um pitch from 0.016 um)
-keeps only the two tracks between reserved ones, and a routing obstruction
-covers each reserved track, so no block shape, signal or supply, lies on one.
-The abstract obstructs each of the block's M7 tracks with a strip one wire
-wide and the die high and leaves the reserved tracks open. After global
-placement the floorplan check found all 3,432 M7 shapes clear of the 1,260
-reserved tracks. The routed layout is checked by the hand-off.
+reserved for the top. The block's M7 grid keeps only the two tracks between
+reserved ones, and a routing obstruction covers each reserved track, so no
+block shape, signal or supply, lies on one. The abstract obstructs each of
+the block's M7 tracks with a strip one wire wide and the die high and
+leaves the reserved tracks open. In the routed database of r09 all 3,911 M7
+shapes are clear of the 1,260 reserved tracks, and so are the 3,823 M7
+shapes of its GDS.
 
 ``VDD`` and ``VSS`` are pins on the M7 straps of the power grid. There are
 44 pairs of minimum-width (0.032 um) straps, 5.376 um apart, with ``VDD`` on
@@ -164,9 +340,70 @@ timing cannot show a lag outside it.
 Both trees are built to one mean insertion delay. The ``clk_axi`` tree is
 much smaller, and ``flow/scripts/clock_balance.tcl`` adds buffers at its root
 until its mean insertion at the slow corner, with placement parasitics, is
-no more than 12 ps below that of ``clk``. The models carry the insertion
-as clock tree arcs of the clock pins. The routed insertion has not been
-measured yet, and it will be recorded with the routed run under ``runs/``.
+no more than 12 ps below that of ``clk``. The table gives the insertion
+of the rising edge from the clock pin to the port registers, the registers
+that capture from an input or launch to an output. A register's insertion is
+midway between its early and late arrival with the block's derates. The
+figures are from the r09 database with extracted parasitics, measured by
+``flow/checks/clock_insertion.tcl`` with the constraints of the hand-off,
+which have no driver on the clock ports. The spread is the latest minus the
+earliest insertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 14 14 14 20
+
+   * - Corner
+     - Clock
+     - Port registers
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Spread (ps)
+   * - SS
+     - ``clk``
+     - 3,672
+     - 301.2
+     - 335.9
+     - 375.6
+     - 74.4
+   * - SS
+     - ``clk_axi``
+     - 68
+     - 347.0
+     - 353.7
+     - 366.2
+     - 19.2
+   * - FF
+     - ``clk``
+     - 3,672
+     - 192.5
+     - 212.4
+     - 236.6
+     - 44.2
+   * - FF
+     - ``clk_axi``
+     - 68
+     - 205.6
+     - 211.4
+     - 223.9
+     - 18.3
+
+At SS the mean insertion of ``clk_axi`` is 17.8 ps above that of ``clk``,
+and at FF 0.9 ps below it. The sign-off constraints drive the clock ports
+with ``BUFx4_ASAP7_75t_L``, which loads more on ``clk`` (15.4 fF at its pin)
+than on ``clk_axi`` (4.7 fF). It adds 26.2 ps to the mean of ``clk`` and
+14.0 ps to that of ``clk_axi`` at SS (10.8 and 6.6 ps at FF), and with it the
+two means are 5.6 ps apart at SS, within the 10 ps of the project's check.
+Without it they are 17.8 ps apart, and that check fails, so the balance of
+the two trees holds for a driver like ``BUFx4_ASAP7_75t_L`` at each clock
+pin. The top must drive both pins so that the lag of ``clk_axi`` behind
+``clk`` at the pins stays within the 0 to 120 ps window. Sign-off, with the
+driver, measured the mean arrival at the port registers at SS as 368.1 ps
+for ``clk`` and 367.0 ps for ``clk_axi``, and the port skew as 40.7 ps for
+``clk`` against its limit of 55.6 ps and 13.2 ps for ``clk_axi`` (r09). The models carry the insertion
+to all registers as clock tree arcs of the clock pins, without the derate
+(section Hand-off views).
 
 Port budgets
 ------------
@@ -220,7 +457,9 @@ each port. The models leave the driver out, so the top's driver and load
 are counted. ``scan_en`` is held at 0 by case analysis in ``func``.
 ``axi_bresp[0]`` and ``axi_rresp[0]`` are always 0, and ``axi_wdata[31:12]``
 and ``axi_wstrb[3:2]`` are not read, because no register defines a bit above
-11.
+11. In r09 the block misses setup by 32.6 ps on 33 ingress endpoints at SS
+and hold by 2.9 ps on two register-file inputs at FF (estimates, since the
+register files take part).
 
 Resets
 ------
@@ -246,24 +485,33 @@ block has no synchronizer.
      - 3 ``clk_axi`` cycles
      - AXI slave and configuration registers, traffic keeps running
 
-The TLB slices and the walker pool must be reset with ``rst_n`` and drop
-their outstanding requests and walks. Each slice must count credits from
-edge R+16, R being the first ``clk`` edge that samples ``rst_n`` high, and the walker pool sends credits
-only while ``wlk_cpl_ready[0]`` is high. The AXI master must hold its valids
-low while it samples ``axi_rst_n`` low. The two resets may overlap in any
-order. The edges are given in the specification, section Resets.
+At power-up the top asserts both resets with running clocks and releases
+them in either order. The TLB slices and the walker pool must be reset with
+``rst_n`` and drop their outstanding requests and walks. After R, the first
+``clk`` edge that samples ``rst_n`` high, ``wlk_cpl_ready[0]`` rises at
+edge R+3, and the walker pool sends credits only while it is high. Each
+slice receives its six credits on ``tlb_req_credit`` in the cycles from edge
+R+16 and must count them from there. The AXI master must hold its valids
+low while it samples ``axi_rst_n`` low, and its first transfer is accepted
+three ``clk_axi`` edges after the slave samples ``axi_rst_n`` high at the
+earliest. The two resets may overlap in any order. The edges are given in
+the specification, section Resets.
 
 Scan
 ----
 
 The block has 18,823 scan flops (SDFH) in 16 chains from ``scan_in[i]`` to
-``scan_out[i]``, of 1,168 to 1,177 flops each by the floorplan check on the
-global placement. In ``shift`` the tester drives ``clk`` and ``clk_axi`` at
-100 MHz, with ``clk_axi`` still 0 to 120 ps after ``clk``, and holds
-``scan_en`` high. ``scan_en`` is also the test enable of every clock gate.
-SDFH has a QN output only, so each flop passes its bit on inverted. The
-pattern generator must take the inversion of each chain from the netlist,
-and ``tb/scan/chains.py trace`` reports it.
+``scan_out[i]``, of 1,168 to 1,177 flops each. In ``shift`` the tester drives
+``clk`` and ``clk_axi`` at 100 MHz, with ``clk_axi`` still 0 to 120 ps after
+``clk``, and holds ``scan_en`` high. ``scan_en`` is also the test enable of
+every clock gate. SDFH has a QN output only, so each flop passes its bit on
+inverted. The pattern generator must take the inversion of each chain from
+the netlist, and ``tb/scan/chains.py trace`` reports it.
+
+The top connects each ``scan_in[i]`` and ``scan_out[i]`` to its own tester
+channel or to its chip-level chains, and ``scan_en`` of both copies to the
+chip's scan enable. The ports are timed on ``clk`` with 2,500 ps of the
+10 ns period outside the block in ``shift``.
 
 The ``clk_axi`` flops close the chain whose band holds them, so the chains
 cross from ``clk`` to ``clk_axi`` once. A lockup latch (``DLLx1_ASAP7_75t_L``
@@ -273,17 +521,28 @@ skew between the trees.
 
 ``tb/scan/run.sh`` shifts a pattern through all 16 chains of the routed
 netlist with ``clk_axi`` 1 ns after ``clk`` and aligned with it, and
-``tb/scan/run.sh --break`` cuts one chain and must fail. The simulation has
-no delays, and capture is not simulated. Its result on the routed netlist is
-not recorded yet.
+``tb/scan/run.sh --break`` cuts one chain and must fail. In r09 all 16 chains
+shifted correctly in both cases on the final netlist. The simulation has no
+delays, and capture is not simulated. Hold in ``shift`` misses by 2.9 ps at FF
+on the same two register-file inputs as in ``func`` (r09, estimate).
 
 Power
 -----
 
-The block has one supply, ``VDD`` and ``VSS``. Its grid has M1 and M2 rails,
-M5 and M6 straps and the M7 straps that carry the pins, and the register
-files' M4 supply bars connect to M5. The static IR drop of the block must
-stay within 3% of 0.63 V (18.9 mV) on each rail at the slow corner, counted
-from the M7 pins, with 2 mW assumed for each of the 24 register files. The
-drop of the top's grid to those pins comes on top of it. The block's IR drop
-and power have not been measured yet.
+The block has one supply, ``VDD`` and ``VSS``, at 0.63 V at SS. Its grid has
+M1 and M2 rails, M5 and M6 straps and the M7 straps that carry the pins, and
+the register files' M4 supply bars connect to M5. The top connects every M7
+strap of both pins (section Outline and pins) to its grid above M7.
+
+The specification gives the block 3% of 0.63 V (18.9 mV) of static IR drop
+on each rail at SS, counted from its M7 pins, with 2 mW assumed for each of
+the 24 register files. That is the block's share, and the drop of the top's
+grid to the pins adds to it. In r09 the block's drop at SS was 15.9 mV on
+``VDD`` (2.52%) and 15.2 mV on ``VSS`` (2.42%), an estimate. With these
+figures a chip limit of 3% from the bumps would leave 3.0 mV on ``VDD`` and
+3.7 mV on ``VSS`` for the top's grid.
+
+On the sustained workload run of the testbench, the block drew 214.8 mW at
+SS, of which 168.0 mW in the register files (r09, an estimate, since the
+register files' power rests on their abstract views). Each copy draws that
+much, so the two copies draw about 430 mW on that workload.

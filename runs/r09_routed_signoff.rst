@@ -112,3 +112,166 @@ The run also wrote ``runs/signoff.csv``, the record of its 13 main figures.
 Once every failing item stood in ``signoff/pending``, ``signoff run
 signoff/pws.toml --only slack,clocks,electrical`` on the same database read
 all three checks as open, each item matched by its row.
+
+Hand-off views
+--------------
+
+The hand-off views were written again from a copy of this run's final
+database and GDS (``6_final.odb``, ``6_final.gds``) with the scripts of commit
+6c14706, two threads a session, outside ``make``. Every session passed.
+
+.. code-block:: text
+
+   DB=.../6_final.odb GDS=.../6_final.gds HANDOFF=.../handoff LOGS=.../logs \
+     THREADS=2 FLOW_DIR=flow PLATFORM_DIR=$FLOW_HOME/platforms/asap7 bash flow/scripts/handoff.sh
+
+.. code-block:: text
+
+   handoff layout: 94 s
+   handoff slow: 181 s
+   handoff fast: 204 s
+   handoff func: 168 s
+   handoff shift: 164 s
+   handoff check_gds: 11 s
+   handoff check_top: 1 s
+   handoff check_pg: 38 s
+   handoff check_func: 153 s
+   handoff check_shift: 117 s
+
+The first try stopped in the layout session, since no committed pin order
+existed yet (``FAIL: no committed pin order at .../doc/pws_pins.txt``). The
+pin order it wrote became ``doc/pws_pins.txt``. In the second try, whose
+view sessions were the same, the sessions peaked at
+4.2 GB (``func``), 4.0 GB (``shift``), 3.0 GB (``slow``, ``fast``),
+3.2 GB (the ``func`` read-back in OpenSTA), 2.3 GB (the netlist with
+supplies), 1.5 GB (layout) and 0.8 GB (GDS).
+
+Two traps of ``write_timing_model`` were measured on this database. With
+both corners loaded, ``write_timing_model -scene fast`` gives the fast model
+the slow clock-to-output delays while its clock tree arcs are right. A
+driving cell on a clock port is counted into every arc of the model. The
+hand-off sessions already wrote each model with its own corner alone and no
+driving cell, and the models below equal those of the first hand-off of this
+run. The SDC files of that hand-off still drove the clock ports with
+``BUFx4_ASAP7_75t_L``, and now they do not. In ``func`` this moves the hold
+WNS at SS from +13.0 to +16.0 ps and the setup WNS at FF from +322.5 to
++323.7 ps, and in ``shift`` the hold WNS at SS from +18.1 to +21.2 ps. The
+setup miss at SS (-32.6 ps) and the hold miss at FF (-2.9 ps) stay. Each trial model was written by
+a scratch script with the same database, parasitics and constraints as the
+hand-off session, changed as named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - clock to output, mean (ps)
+     - from, to (ps)
+     - ``tlb_cpl_valid[0]`` rise (ps)
+     - ``clk`` latest clock tree rise (ps)
+   * - slow, SS alone (hand-off)
+     - 462.8
+     - 418.3, 571.6
+     - 509.7
+     - 398.2
+   * - fast, FF alone (hand-off)
+     - 279.5
+     - 255.6, 371.8
+     - 318.6
+     - 250.0
+   * - fast, both corners loaded
+     - 478.9
+     - 420.3, 587.7
+     - 556.9
+     - 250.0
+   * - fast, ``BUFx4_ASAP7_75t_L`` on both clock ports
+     - 290.0
+     - 262.4, 382.7
+     - 329.5
+     - 260.9
+   * - slow, ``BUFx4_ASAP7_75t_L`` on both clock ports
+     - 488.0
+     - 444.7, 585.7
+     - 536.4
+     - 424.6
+
+Delays are the first entry of each of the 834 clock-to-output tables, at the
+smallest load. The driver adds 25.3 ps on average at SS and 10.5 ps at FF.
+Loaded with both corners, the fast model is slower than the slow one.
+
+The read-back then showed that ``write_timing_model`` leaves the derate off
+the clock network. Its clock tree arcs equal the netlist's earliest and
+latest register clock arrivals without the clock derate to 0.1 ps, against
+273.5 and 418.1 ps with it for ``clk`` at SS. Through the models, the
+clock-to-output delays lie from -26.6 to +11.4 ps (median -7.4 ps) off the
+netlist with the block's derates at SS, and from -18.0 to +2.4 ps (median
+-6.2 ps) at FF. The late arrival of the models is up to 76.9 ps above the
+netlist's early arrival at SS (``axi_bresp[1]``) and 38.4 ps at FF
+(``axi_bvalid``). These are estimates, and the integration notes turn them
+into margins for the top. The effect on the models' input setup and hold
+arcs was not measured.
+
+.. code-block:: text
+
+   2607 M7 rectangles in the abstract, 0 near reserved tracks
+   973 signal pins of the abstract, 973 in the pin order
+   3823 M7 shapes and 1260 reserved tracks, 0 overlaps
+   u_pws_1 at 269.568 17.280 um R0: 973 signal pins and 2519 M7 obstructions on the top's tracks, 1260 fabric tracks open over it, 0 off
+   origins in x from 0 to 1.728 um that align every layer: R0 {0.000}, MY {}
+   origins in y from 0 to 8.640 um that align every layer: R0 {0.000}, MX {}
+   826765 instances in pws_pg.v, 697823 of them taps, fill and decaps, 0 supply pins off their rail
+   slow  max  WNS     -32.6308 ps  TNS      -275.8035 ps  read back     -32.6308      -275.8035
+   fast  min  WNS      -2.9310 ps  TNS        -3.6084 ps  read back      -2.9310        -3.6084
+   slow  clk     max rise clock tree   398.2 ps in pws_slow.lib,   398.2 ps in the netlist,   418.1 ps with the block's derates
+   slow: 834 clock-to-output delays through the model against the netlist, median -7.4 ps, from -26.6 to +11.4 ps
+   fast: 834 clock-to-output delays through the model against the netlist, median -6.2 ps, from -18.0 to +2.4 ps
+
+Each read-back was run on a copy of the views with one file bad or missing
+and failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Session
+     - First lines
+   * - fast model written with both corners loaded
+     - ``check_func``
+     - ``pin axi_arready rising_edge cell_rise is 459.97067 ps at the fast
+       corner and 452.28107 ps at the slow one``, and all 834 clock-to-output
+       delays +153.2 to +287.0 ps off the netlist
+   * - fast model with ``BUFx4_ASAP7_75t_L`` on the clock ports
+     - ``check_func``
+     - ``min clock tree rise of clk is +10.8 ps off the netlist in
+       pws_fast.lib``, all 8 clock tree arcs
+   * - ``pws_fast.spef`` empty
+     - ``check_func``
+     - ``.../pws_fast.spef is missing or empty``
+   * - no ``pws.lef``
+     - ``check_top``
+     - ``.../pws.lef is missing or empty``
+   * - ``pws.gds`` empty
+     - ``check_gds``
+     - ``.../pws.gds is missing or empty``
+   * - M7 box on the fabric track at x = 120.016 um and the label of
+       ``tlb_req_valid[0]`` moved 1 um, in the GDS
+     - ``check_gds``
+     - ``M7 shape within spacing of a reserved track at
+       (120,100;120.032,101)``, ``label tlb_req_valid[0] on M5 is on no pin
+       shape``
+   * - ``pws_pg.v`` empty
+     - ``check_pg``
+     - ``.../pws_pg.v is missing or empty``
+
+The fast model with the driver at FF stays within 11.4 ps of the netlist at
+every output, so only the clock tree arcs catch it.
+
+Without the driver on the clock ports, ``flow/checks/clock_insertion.tcl``
+reads the mean insertion of ``clk_axi`` at the port registers 17.8 ps above
+that of ``clk`` at SS and 0.9 ps below it at FF, and fails its 10 ps limit.
+With the driver of the sign-off constraints it passed at +5.6 and -5.2 ps.
+The driver loads the larger ``clk`` pin more and so delays ``clk`` by 26.2 ps
+and ``clk_axi`` by 14.0 ps at SS.
+
+Not run: routing of a top against the abstract, whose M4 and M5 pins lie
+under the whole-layer obstructions, a TT model, and the ``shift`` mode
+through the models, which hold ``func`` only.

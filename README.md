@@ -77,6 +77,14 @@ Open, each with its figure in `signoff/pending`:
   against the 60 ps limit.
 - The router needs about 46 GB at its peak, so it must run alone on this
   47 GB machine.
+- The timing models leave the derate off the clock network and hold the
+  late clock-to-output only, so the top must time hold on the `pws` outputs
+  flat or with 77 ps (SS) and 40 ps (FF) of margin (integration notes,
+  section Hand-off views).
+- The two clock trees meet within 10 ps only with a driver like
+  `BUFx4_ASAP7_75t_L` at each clock pin. From ideal clock pins the mean
+  insertion of clk_axi at the port registers is 17.8 ps above that of clk at
+  SS (integration notes, section Clocks).
 
 An engineering-change script for these misses, `flow/scripts/eco_route.tcl`,
 meets setup, hold and the port buffers before routing, but its incremental
@@ -95,7 +103,7 @@ and, for `make model`, the Debian package rumur.
 | `make ci` | `signoff run signoff/pws.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and the four-state run |
 | `make place` | synthesis, floorplan, macros, pins, power grid, global and detailed placement with timing repair |
 | `make cts`, `make route`, `make eco`, `make final` | clock trees with hold repair, global and detailed routing, the setup repair by threshold swaps, fill, the final database, DEF, netlist and GDS |
-| `make handoff` | the views for the top under `build/flow/handoff/`: GDS, LEF, netlists, Liberty and SPEF by corner, SDC by mode, pin order |
+| `make handoff` | the views for the top under `build/flow/handoff/` from the final database: GDS, LEF, pin order, netlists without and with physical cells, Liberty and SPEF by corner, SDC by mode, then their read-back as a top loads them |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/pws.toml`, the hand-off views, the scan shift simulation, the project's own checks and the four-state run |
 | `make eco-route-trial` | the engineering-change trial on the routed block (run r10), outside `make signoff` |
 | `make picture`, `make routed-picture` | the layout pictures of the placed and the routed block in `runs/` |
@@ -111,5 +119,5 @@ content of its inputs changes.
 | `model/` | the Murphi models |
 | `flow/` | ORFS configuration, constraints by mode, the project's own stages and its own sign-off scripts (`flow/checks/`) |
 | `signoff/` | the sign-off configuration, its locked limits and the pending list |
-| `doc/` | specification, interface, integration notes, design review, verification |
+| `doc/` | specification, interface, integration notes with the pin order (`doc/pws_pins.txt`), design review, verification |
 | `runs/` | run records and report excerpts |
