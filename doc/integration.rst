@@ -177,7 +177,8 @@ The pin order runs west to east on the north edge, south to north on the
 east edge and north to south on the west edge. ``doc/pws_pins.txt`` is the
 committed copy, written by ``flow/scripts/handoff_views.tcl`` from the final
 database of run r09, and the layout session fails when the hand-off views
-differ from it in any line.
+differ from it in any line. A deliberate change of the pins is made by
+copying the new ``pws_pins.txt`` over it, together with the change.
 
 Each timing model is written in a session that reads the libraries of its
 corner alone. With both corners loaded, ``write_timing_model -scene fast``
@@ -260,7 +261,7 @@ The views are checked in these sessions. Any failure stops ``make handoff``.
        clock-to-output delay through a model is more than 40 ps off the
        netlist
 
-Every session also fails on a view that is missing or empty. The read-back
+Every read-back session also fails on a view that is missing or empty. The read-back
 was run on the views of the r09 database and passed, and each check was seen
 to fail on a bad or empty view (runs, r09).
 

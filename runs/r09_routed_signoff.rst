@@ -225,8 +225,8 @@ arcs was not measured.
    slow: 834 clock-to-output delays through the model against the netlist, median -7.4 ps, from -26.6 to +11.4 ps
    fast: 834 clock-to-output delays through the model against the netlist, median -6.2 ps, from -18.0 to +2.4 ps
 
-Each read-back was run on a copy of the views with one file bad or missing
-and failed:
+Each check was run on a copy of the views or of the database with one file
+bad or missing, and each failed:
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +261,14 @@ and failed:
    * - ``pws_pg.v`` empty
      - ``check_pg``
      - ``.../pws_pg.v is missing or empty``
+   * - ``.VDD(VDD)`` taken off one fill cell of ``pws_pg.v``
+     - ``check_pg``
+     - ``FILLER_0_1001 VDD is not on VDD``
+   * - ``tlb_req_valid[0]`` and ``tlb_req_valid[1]`` trading pins in a copy
+       of the final database
+     - ``layout``
+     - ``port tlb_req_data[0] of slice 0 comes after slice 1 along the north
+       edge``, ``pin order differs from .../doc/pws_pins.txt from its line 1``
 
 The fast model with the driver at FF stays within 11.4 ps of the netlist at
 every output, so only the clock tree arcs catch it.
