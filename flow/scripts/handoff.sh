@@ -1,6 +1,7 @@
 #!/bin/bash
 set -euo pipefail
 
+GDS=${GDS:-${DB%.odb}.gds}
 : "${DB:?}" "${GDS:?}" "${HANDOFF:?}" "${FLOW_DIR:?}" "${PLATFORM_DIR:?}"
 threads=${THREADS:-3}
 logs=${LOGS:-$HANDOFF}
