@@ -40,6 +40,48 @@ proc unbuffered_ports {} {
   return $names
 }
 
+# routed nets whose wire is cut in two on one of their pins, away from a via
+proc cut_on_pin {decoder net} {
+  $decoder begin [$net getWire]
+  set ends {}
+  set vias {}
+  set layer ""
+  set last ""
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [[$decoder getLayer] getName]
+      set last ""
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne "" && $point ne $last} {
+        dict incr ends [list $layer {*}$last]
+        dict incr ends [list $layer {*}$point]
+      }
+      set last $point
+    } elseif {$op in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+      dict set vias [list $layer {*}$last] 1
+      set layer [[$decoder getLayer] getName]
+      dict set vias [list $layer {*}$last] 1
+    }
+  }
+  dict for {end count} $ends {
+    if {$count < 2 || [dict exists $vias $end]} {
+      continue
+    }
+    lassign $end layer x y
+    foreach iterm [$net getITerms] {
+      foreach shape [$iterm getGeometries] {
+        lassign $shape pin_layer box
+        if {[$pin_layer getName] eq $layer && $x >= [$box xMin] && $x <= [$box xMax]
+            && $y >= [$box yMin] && $y <= [$box yMax]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 figures before
 
 # every cell placed now keeps its place, so that only new and resized cells move
@@ -173,6 +215,22 @@ foreach name $moved {
   }
 }
 puts "$neighbours nets of neighbouring cells added"
+
+# The block's detailed route left some wires cut in two where two of the router's worker boxes met. Where the
+# cut lies on a pin away from its access points, the incremental router takes the cut end for the pin's
+# connection and stops with DRT-1231, so such a net is routed again from its access points.
+set decoder [odb::dbWireDecoder]
+set cut 0
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  if {[cut_on_pin $decoder $net]} {
+    dict set touched [$net getName] $net
+    incr cut
+  }
+}
+puts "$cut nets whose route is cut on a pin added"
 
 foreach net [dict values $touched] {
   set wire [$net getWire]
