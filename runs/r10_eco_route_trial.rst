@@ -37,9 +37,48 @@ points, on a net that the change had not touched:
 
 A second trial also removed the wires of every cell within 1 um of a new or
 moved cell (15,455 nets) and stopped on the same pin. Its router used 43 GB,
-close to the full route's peak. The cause, most likely a new or resized cell
-placed against that flop, is not found yet, so no routed database, timing or
-sign-off figure comes from this stage.
+close to the full route's peak. No routed database, timing or sign-off figure
+comes from this stage.
+
+Cause
+-----
+
+A later look at the database just before routing found no new, moved or
+resized cell within 21 um of the flop, and pin access on it passed with no
+pin lacking an access point. The error comes from the old route of the SI
+net (``u_bank[4].u_bank/u_issue/_0505_``), which r09's router left as two M2
+pieces joined at x = 151.620 um, on the SI pin but away from its access points
+at x = 151.533, 151.569 and 151.605 um. That cut lies exactly on the edge of
+a first-pass routing box (151.62 = 38 x 3.99 um), so the incremental router
+took the piece inside the box as the pin's connection and found no access
+point in the box. Cut-down copies of about 24 um around the flop reproduced
+the error in 30 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Old wires kept
+     - Result
+   * - before any change, only the SI net kept
+     - 1 net
+     - DRT-1231 on SI
+   * - before any change, every net but the SI net kept
+     - 867 nets
+     - no error
+   * - only the SI net, its two M2 pieces joined
+     - 1 net
+     - no error
+   * - after the change, with the new step below
+     - 2,055 nets
+     - no error, 0 violations after the fourth pass
+
+The routed database holds 63 nets whose wire is cut in two on one of their
+own pins without a via. ``eco_route.tcl`` now routes those nets again with
+the changed ones. The full incremental route with this step has not been
+run, and the release of neighbouring nets within 1 um, which served no
+purpose against this error, is still in the script. The script is no longer
+a make target.
 
 Two earlier trials failed on the order of the steps: ``buffer_ports`` on every
 port put buffers on 671 ports where 294 needed one, and ``repair_design``
