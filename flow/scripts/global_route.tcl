@@ -16,9 +16,8 @@ report_worst_slack -min
 # repair with the routes' parasitics, then route what moved
 # Setup is repaired with clock reconvergence pessimism kept, as after the tree. The slew and capacitance margins cover
 # the step to extracted parasitics, and repair_design runs again after the hold buffers, whose loads slowed nets that
-# the first pass had left just under the limit. The repairs reroute the nets they change themselves, so only the
-# legalisation runs inside global_route -start_incremental. Each hold move takes about 0.7 s here against 0.05 s after
-# the tree, and the 15 ps margin took 2,368 buffers and 35 minutes in run r11.
+# the first pass had left just under the limit. The repairs reroute the nets they change themselves. Run inside
+# global_route -start_incremental, each hold move took about 1 s against 0.05 s, so only the legalisation is.
 repair_design -slew_margin 20 -cap_margin 20
 set sta_crpr_enabled 0
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
