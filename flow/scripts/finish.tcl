@@ -9,26 +9,33 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# net names off the ports
+# each port on a net of its own name
 # A port buffer moves its port onto a new net, and the net behind the buffer keeps the port's name. The netlist
-# would give that net and the port one name and close a loop through the buffer (run r11), so the net is renamed.
+# writer then gives that net and the port one name, which closes a loop through the buffer, and it connects an input
+# port to nothing when its net has another name (run r11). The net behind the buffer is renamed, and the port's net
+# takes the port's name.
 set block [ord::get_db_block]
 set renamed 0
 foreach port [$block getBTerms] {
   set name [$port getName]
-  set net [$block findNet $name]
-  if {$net eq "NULL" || $net eq [$port getNet]} {
+  set port_net [$port getNet]
+  if {$port_net eq "NULL" || [$port_net getName] eq $name} {
     continue
   }
-  set bracket [string first {[} $name]
-  set new_name [expr {$bracket < 0 ? "${name}_core" : "[string range $name 0 [expr {$bracket - 1}]]_core[string range $name $bracket end]"}]
-  if {[$block findNet $new_name] ne "NULL"} {
-    error "cannot rename net $name: $new_name exists"
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    set bracket [string first {[} $name]
+    set new_name [expr {$bracket < 0 ? "${name}_core" :
+      "[string range $name 0 [expr {$bracket - 1}]]_core[string range $name $bracket end]"}]
+    if {[$block findNet $new_name] ne "NULL"} {
+      error "cannot rename net $name: $new_name exists"
+    }
+    $net rename $new_name
   }
-  $net rename $new_name
+  $port_net rename $name
   incr renamed
 }
-puts "nets renamed off their port's name: $renamed"
+puts "port nets renamed to their port's name: $renamed"
 
 write_db $::env(BUILD)/6_final.odb
 write_def $::env(FINAL_DEF)
