@@ -108,6 +108,15 @@ fakeregfile macros' abstract, typical-only views, so they are estimates.
      - not reached
      - not reached
      - 357 cells added, 78 resized
+   * - r11
+     - a2da14c
+     - port buffers, setup and hold repair after the tree and at global route, detailed routing, swaps, GDS, whole sign-off run
+     - +1.9 (sign-off, SS)
+     - 0
+     - -3.9 (FF, one crossing endpoint)
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 18,560 cells, 3 swaps to SLVT
 
 Records: r01 First synthesis at WINDOW_DEPTH 4, r02 Synthesis and floorplan at
 WINDOW_DEPTH 2, r03 Placement with timing repair at WINDOW_DEPTH 2, r04
@@ -115,7 +124,7 @@ Placement with the planned bank order and the scan lockup latch, r05 Clock
 trees, r06 Global routing, r07 Detailed routing stopped by the kernel for
 memory, r08 Setup repair by threshold swaps, trial on the clock-tree
 database, r09 Routed block and the whole sign-off run, r10 Engineering change on the
-routed block, trial. From r05 on, timing is with propagated clocks.
+routed block, trial, r11 Closure rerun from global placement. From r05 on, timing is with propagated clocks.
 
 From r09 on, timing is from sign-off's own extraction and run; the
 register files' paths still rest on their typical-only views.
