@@ -252,7 +252,15 @@ The sign-off command read commit a2da14c and ran for 51 minutes with 8 jobs:
    SIGNOFF FAIL pws (not signed off): 25 passed; failed: slack, clocks, electrical
 
 Four of the five pending rows of r09 had nothing left under them and were
-removed. The hold row now gives this run's figure.
+removed. The hold row now gives this run's figure. A run of ``signoff run
+--only slack,clocks,electrical`` with its own output folder, on the same
+database and the new pending list, then read:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   OPEN  slack        34 of 36 items passed
+   PASS  clocks       16 of 16 items passed
 
 .. list-table::
    :header-rows: 1
