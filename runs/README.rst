@@ -116,7 +116,7 @@ fakeregfile macros' abstract, typical-only views, so they are estimates.
      - -3.9 (FF, one crossing endpoint)
      - 0
      - 0 router violations, 0 judged DRC markers
-     - 18,560 cells, 3 swaps to SLVT
+     - 18,560 um2 of cells, 3 swaps to SLVT
 
 Records: r01 First synthesis at WINDOW_DEPTH 4, r02 Synthesis and floorplan at
 WINDOW_DEPTH 2, r03 Placement with timing repair at WINDOW_DEPTH 2, r04

@@ -2,11 +2,21 @@ r11 Closure rerun from global placement
 =======================================
 
 The misses of r09 were taken back to the stages where they arise, and the
-flow ran again from global placement in the kept build folder (synthesis,
-floorplan, macros, pins and the power grid repeated r09 exactly). Placement,
-the clock trees and global routing ran from commit 14309ff, global routing
-again from 5a73520 after the change described under Global route, and the
-later stages and the sign-off command from the same commit.
+flow ran again in the kept build folder. Synthesis ran again on the unchanged
+RTL, since the form of its stamp had changed, and the floorplan, macros, pins
+and power grid followed; their outputs were not compared with r09's.
+Placement, the clock trees and the first global route ran from commit
+14309ff. Global routing ran again from 5a73520 (see Global-route repair),
+detailed routing and the threshold swaps from the same commit, and fill,
+the final database, netlist and GDS and the sign-off command from a2da14c,
+which changes only the finish stage. The scripts of every stage up to the
+swaps are the same at a2da14c.
+
+One comment of the global-route script was edited and then restored after
+the route, and the stamps of global routing, detailed routing and the swaps
+were written again by make's own rule from the restored text and set back
+to their earlier times by hand, so that only the finish stage ran again. A
+clean build from a2da14c or later repeats the whole flow.
 
 Setup after the tree
 --------------------
@@ -50,6 +60,17 @@ kept (``sta_crpr_enabled 0``). What is kept is at most the derate of the
 common stem, 18 ps on the ingress paths, and it serves as part of the margin
 for the step from placement estimates to the routes' parasitics. Hold is
 repaired with the pessimism removed.
+
+Global-route repair
+-------------------
+
+The first global-route run wrapped the repairs in ``global_route
+-start_incremental``. Its hold repair then took about 1 s a move and had made
+590 moves in about ten minutes, so it was stopped. The repairs reroute the nets
+they change themselves, so only the legalisation runs inside incremental
+routing now. Hold moves still took about 0.7 s each with the routes'
+parasitics, against 0.05 s after the tree, and the 15 ps margin took 2,368
+buffers and 35 minutes.
 
 Leaf clock drivers
 ------------------

@@ -33,7 +33,7 @@ rows that the run cleared. The block is not signed off.
 | Walker completion to first requester | within 7 cycles | 5, 6 when held, checked on every completion | bench, all runs, 56995ac |
 | Standard cells | about 49,000 (plan) | 114,135 after synthesis, 131,782 placed cells at sign-off, after port buffers, clock trees and hold and slew repair | r11, a2da14c |
 | Utilization at the start | 48%, outline 1.2:1 | 47.97%, 241.866 x 201.690 um, fixed at RTL freeze | r02, 425eb5f |
-| SLVT share | at most 35% of cells | 18.9% after the threshold swaps (swap stage report) | r11, a2da14c |
+| SLVT share | at most 35% of cells | 18.9% of 131,782 standard cells after the threshold swaps (own check) | r11, a2da14c |
 | Both clock trees at one insertion delay | equal (own check: within 10 ps at each corner) | port registers, clk_axi minus clk: +14.0 ps at the slow corner, -2.9 ps at the fast corner, extracted (own check); fails; sign-off reads 369.1 and 363.1 ps at SS | r11, a2da14c |
 | Static IR drop | within 3% per rail | VDD 2.52% (15.9 mV), VSS 2.42% (15.2 mV) at SS, 2 mW a register file (estimate) | r11, a2da14c |
 | Reserved M7 tracks | no block shape | 3,976 M7 shapes clear of the 1,260 reserved tracks in the routed database (own check) | r11, a2da14c |
