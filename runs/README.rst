@@ -98,7 +98,7 @@ fakeregfile macros' abstract, typical-only views, so they are estimates.
      - -2.9 (FF)
      - 0
      - 0 router violations, 0 judged DRC markers
-     - 18,292 cells, 684 swaps to SLVT
+     - 18,292 um2 of cells, 684 swaps to SLVT
    * - r10
      - 818f615
      - engineering change on the routed block, trial; routing stopped (DRT-1231)
