@@ -195,23 +195,28 @@ handoff: $(BUILD)/6_final.gds
 	DB=$(BUILD)/6_final.odb GDS=$(BUILD)/6_final.gds HANDOFF=$(HANDOFF) LOGS=$(LOGS) THREADS=3 bash flow/scripts/handoff.sh
 
 # sign-off of the routed block and the project's own checks, each run even when an earlier one fails
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures)
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures). The sign-off command, the
+# scan runs and the four-state run go side by side with the hand-off views; the own checks follow the views, whose
+# parasitics they read.
 SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/6_final.gds
 	@mkdir -p $(LOGS)
 	@failed=0; \
-	signoff run signoff/pws.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pws > $(LOGS)/signoff.log 2>&1 || failed=$$((failed + 1)); \
-	tail -n 40 $(LOGS)/signoff.log; \
+	signoff run signoff/pws.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pws > $(LOGS)/signoff.log 2>&1 & signoff_job=$$!; \
+	bash tb/scan/run.sh $(BUILD)/6_final.v > $(LOGS)/scan.log 2>&1 & scan_job=$$!; \
+	bash tb/xprop/run.sh > $(LOGS)/xprop.log 2>&1 & xprop_job=$$!; \
 	DB=$(BUILD)/6_final.odb GDS=$(BUILD)/6_final.gds HANDOFF=$(HANDOFF) LOGS=$(LOGS) THREADS=3 bash flow/scripts/handoff.sh \
 	  > $(LOGS)/handoff.out 2>&1 || { failed=$$((failed + 1)); echo "failed: handoff"; }; \
 	tail -n 16 $(LOGS)/handoff.out; \
-	bash tb/scan/run.sh $(BUILD)/6_final.v > $(LOGS)/scan.log 2>&1 || { failed=$$((failed + 1)); echo "failed: scan"; }; \
-	tail -n 20 $(LOGS)/scan.log; \
 	SLOW_SPEF=$(HANDOFF)/pws_slow.spef FAST_SPEF=$(HANDOFF)/pws_fast.spef CHECK_LOGS=$(LOGS)/checks \
 	  bash flow/checks/run.sh > $(LOGS)/checks.log 2>&1 || { failed=$$((failed + 1)); echo "failed: checks"; }; \
 	cat $(LOGS)/checks.log; \
-	bash tb/xprop/run.sh > $(LOGS)/xprop.log 2>&1 || { failed=$$((failed + 1)); echo "failed: xprop"; }; \
+	wait $$scan_job || { failed=$$((failed + 1)); echo "failed: scan"; }; \
+	tail -n 20 $(LOGS)/scan.log; \
+	wait $$xprop_job || { failed=$$((failed + 1)); echo "failed: xprop"; }; \
 	tail -n 5 $(LOGS)/xprop.log; \
+	wait $$signoff_job || { failed=$$((failed + 1)); echo "failed: signoff"; }; \
+	tail -n 40 $(LOGS)/signoff.log; \
 	echo "$$failed failed"; \
 	[ $$failed -eq 0 ]
 
