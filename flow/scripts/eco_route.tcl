@@ -177,8 +177,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Cells beside a new or moved cell can lose the access points of their pins (DRT-1231), so the nets of every
-# cell within 1 um of one are routed again too.
+# A new or moved cell can cover the access points of a neighbour's pins, so the nets of every cell within 1 um of
+# one are routed again too. The DRT-1231 stops of run r10 came from the cut wires handled below, not from
+# neighbours; whether this step is needed has not been tried.
 set reach [expr {1 * [$block getDbUnitsPerMicron]}]
 set bin [expr {10 * [$block getDbUnitsPerMicron]}]
 set bins {}
