@@ -55,7 +55,7 @@ previous_detail_route := global_route
 previous_eco := detail_route
 previous_finish := eco
 
-.PHONY: synth floorplan place cts route eco final handoff signoff ci-flow ci-floorplan ci ci-function ci-early xprop picture routed-picture model survivors clean FORCE
+.PHONY: synth floorplan place cts route eco final handoff signoff ci-flow ci-floorplan ci ci-function ci-early xprop picture routed-picture model survivors reset-faults clean FORCE
 .SECONDEXPANSION:
 
 synth: $(NETLIST)
@@ -235,6 +235,10 @@ model:
 # equivalence proofs of the mutant survivors 28 and 93 on their own modules
 survivors:
 	bash tb/equiv/run.sh
+
+# deliberate reset faults in a temporary copy of the RTL and bench, each of which a reset run must catch
+reset-faults:
+	bash tb/reset_faults/run.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -127,6 +127,7 @@ as root, adds a swap file at `/var/cache/pws-route-swap` for the difference.
 | `make picture`, `make routed-picture` | the layout pictures of the placed and the routed block in `runs/` |
 | `make model` | the Murphi models (outside CI) |
 | `make survivors` | the equivalence proofs of mutant survivors 28 and 93 (outside CI) |
+| `make reset-faults` | the reset runs of the bench on 23 deliberate faults planted one at a time in a temporary copy outside the repository, each of which must fail at least one of them (outside CI, about three minutes on two threads) |
 
 Every stage writes a database under `build/flow/` and runs again only when the
 content of its inputs changes.
@@ -134,7 +135,7 @@ content of its inputs changes.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/` | the testbench, reference model, macro simulation models, the four-state run and the scan shift simulation |
+| `tb/` | the testbench, reference model, macro simulation models, the four-state run, the scan shift simulation and the reset faults |
 | `model/` | the Murphi models |
 | `flow/` | ORFS configuration, constraints by mode, the project's own stages and its own sign-off scripts (`flow/checks/`) |
 | `signoff/` | the sign-off configuration, its locked limits and the pending list |
