@@ -6,8 +6,15 @@ faults=$root/tb/reset_faults/faults.py
 limit=${RESET_FAULTS_TIMEOUT:-300}
 start=$(date +%s)
 
+work=""
+keep=1
+
+# A failure ahead of the build leaves nothing to read, so a temporary folder is removed then.
 fail() {
   echo "reset-faults: $*" >&2
+  if [ -n "$work" ] && [ $keep -eq 0 ] && [ ! -e "$work/logs/build.log" ]; then
+    rm -rf "$work"
+  fi
   echo "RESET FAULTS FAIL"
   exit 1
 }
@@ -18,18 +25,18 @@ done
 
 # scratch folder, never inside the repository
 if [ -n "${RESET_FAULTS_WORK:-}" ]; then
-  mkdir -p "$RESET_FAULTS_WORK" || fail "cannot create $RESET_FAULTS_WORK"
-  work=$(cd "$RESET_FAULTS_WORK" && pwd -P)
-  keep=1
+  work=$(realpath -m "$RESET_FAULTS_WORK")
 else
   work=$(mktemp -d -t reset_faults.XXXXXX) || fail "cannot create a temporary folder"
-  work=$(cd "$work" && pwd -P)
+  work=$(realpath "$work")
   keep=0
 fi
 case "$work/" in
   "$root"/*) fail "$work lies inside the repository" ;;
 esac
+mkdir -p "$work" || fail "cannot create $work"
 echo "sources: $(git -C "$root" describe --always --dirty 2> /dev/null || echo 'not a git checkout'), work: $work"
+verilator --version || fail "verilator does not start"
 
 # copy with the fault hooks
 source=$work/source
