@@ -1,5 +1,5 @@
 Verification
-=====
+============
 
 The scheduler is verified at its ports by a self-checking testbench. The
 bench models the eight TLB slices, the walker pool and the AXI4-Lite master,
@@ -141,7 +141,7 @@ used, or when a control signal of the stack, the chains or the walk-queue
 ports is unknown. It also fails when bank 3 does not see all eight RETRYs, an
 unknown ``prev`` at the bottom of a stack, a batch of at least two and a
 followed retry link, or when bank 0 follows no group link.
-=======
+
 Resets
 ------
 
