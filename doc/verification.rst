@@ -256,102 +256,128 @@ The reset runs take 3,265 and 26,893 ``clk`` cycles. The bench check of
 ``rtl_simulation_s`` between 3.486 and 3.957 in three runs with them, while
 other jobs loaded the machine, and as 1.637 on the commit before.
 
-Each check was seen to fail on a deliberate fault planted in a scratch copy of
-the RTL and bench outside the repository, one fault at a time, selected by a
-plusarg. The table gives the first message of each failing run.
+The reset checks are seen to fail on the deliberate faults below.
+``make reset-faults`` (``tb/reset_faults/run.sh``) copies ``rtl/``, ``tb/`` and
+``design.json`` to a temporary folder outside the repository, plants the
+faults in that copy, each behind a plusarg of its own name, and builds the
+bench once with Verilator on two threads. The RTL and bench of the repository
+are not changed. The script runs ``reset_core`` and ``reset_axi`` with the
+plusargs that ``design.json`` gives them, first with every fault off, when
+both must pass, and then once for each fault and run in the table. A run
+named for a fault must end in BENCH FAIL with at least one ERROR line. The
+script prints a line for each run and the count of runs that met their
+expectation. It exits nonzero when a clean run fails, a fault is not caught,
+the text of a hook does not occur exactly once in the sources, or a tool, the
+build or a run fails, times out (300 s, ``RESET_FAULTS_TIMEOUT``) or ends
+without a verdict. A forced expectation changes what the bench expects
+instead of the RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 50
+   :widths: 36 16 48
 
-   * - Fault
-     - Run
+   * - Fault (plusarg)
+     - Runs that must fail
      - First message
-   * - Walker completion port window of the check extended to R+4 (forced
-       expectation)
+   * - ``wlk_cpl_ready`` not cleared at the reset entry, and
+       ``wlk_cpl_ready[0]`` held high (``break_walker_ready``)
      - ``reset_core``
-     - walker completion taken at edge 213 during the core reset (F 205,
-       R 209)
+     - wlk_cpl_ready 11 at edge 2 during the core reset (R+3 is the first
+       high)
+   * - ``wlk_cpl_ready[0]`` rising one edge late (``break_ready_late``)
+     - ``reset_core``
+     - wlk_cpl_ready[0] low at edge R+3 outside reset
    * - AXI readies without the AXI entry register in their hold
+       (``break_axi_early``)
      - ``reset_axi``
      - AXI ready high at clk_axi edge G+2, before H+3
    * - AXI readies without the core entry register in their hold
+       (``break_core_early``)
      - ``reset_axi``
      - AXI ready high at the clk_axi edge of clk edge F+3 during the core
        reset
    * - AXI readies without the first core pipeline register in their hold
+       (``break_core_late``)
      - ``reset_core``, ``reset_axi``
      - AXI ready high at the clk_axi edge of clk edge F+6 during the core
        reset, and a transfer accepted
-   * - ``rvalid`` not reset by the AXI reset
+   * - ``rvalid`` not reset by the AXI reset (``break_rvalid``)
      - ``reset_axi``
      - AXI response valid at clk_axi edge G+3 during the AXI reset
-   * - Counters not reset by the core reset
-     - ``reset_axi``, ``reset_core``
-     - REQ_CAPTURED read at clk edges 1503 to 1509 returned 4995, expected 0
-   * - Counter read allowed to return only the count before the reset
-       (forced expectation)
+   * - Write address and data holding not reset by the AXI reset
+       (``break_held``)
      - ``reset_axi``
-     - REQ_CAPTURED read at clk edges 1503 to 1509 returned 0
-   * - Clear cut off by the AXI reset allowed only to be lost (forced
-       expectation)
+     - AXI write to 4 not accepted
+   * - ``bvalid`` also reset by the core reset (``break_bvalid_core``)
      - ``reset_axi``
-     - REQ_CAPTURED reads 0 after a clear cut off by the AXI reset
-   * - Sweep transfers expected to answer SLVERR (forced expectation)
-     - ``reset_axi``
-     - REQ_CAPTURED read around a reset answered 0
-   * - Accesses before and after a reset expected to answer SLVERR (forced
-       expectation)
-     - ``reset_axi``, ``reset_core``
-     - AXI access before the reset answered 0, and AXI write of 00000601 to
-       004 right after the reset answered 0
-   * - ``wlk_cpl_ready[0]`` rising one edge late
-     - ``reset_core``
-     - wlk_cpl_ready[0] low at edge R+3 outside reset, then completion
-       offered for R+4 taken at R+5
-   * - WALK_DROPPED expected as 2 after the old completion (forced
-       expectation)
-     - ``reset_core``
-     - AXI read of 028 returned 00000001 0, expected 00000002 0
+     - AXI write to 0 got no response
    * - Configuration registers also reset by the core reset
+       (``break_config_core``)
      - ``reset_core``
      - AXI read of 004 returned 00000204 0, expected 00000e02 0
    * - Configuration registers not reset by the AXI reset
+       (``break_config_axi``)
      - ``reset_axi``
      - AXI read of 004 right after the reset returned 00000a05 0, expected
        00000204 0
-   * - Counters cleared during the AXI reset
+   * - Counters cleared during the AXI reset (``break_counters_axi``)
      - ``reset_axi``
      - AXI read of 010 returned 00000081 0, expected 00001383 0
-   * - Write address and data holding not reset by the AXI reset
-     - ``reset_axi``
-     - AXI write to 4 not accepted
-   * - ``bvalid`` reset by the core reset
-     - ``reset_axi``
-     - AXI write to 0 got no response
-   * - Reset values expected as WEIGHTS 0x205 (forced expectation)
+   * - Counters not reset by the core reset (``break_counter_reset``)
+     - ``reset_core``, ``reset_axi``
+     - AXI read of 010 right after the reset returned 00000834 0, expected
+       00000000 0
+   * - Walker completion window of the check extended to R+4, forced
+       expectation (``break_walker_window``)
+     - ``reset_core``
+     - walker completion taken at edge 213 during the core reset (F 205,
+       R 209)
+   * - Requests and walker credits driven at R+1 and R+2 as well, where the
+       block may take them (``break_noise_late``)
+     - ``reset_core``
+     - slice 2 credit with tag 212 names no waiting request
+   * - Walker pool not holding its credits back after a reset with noise
+       (``break_hold``)
+     - ``reset_core``
+     - walker credit at R+4 while the walker pool held them back
+   * - Core resets of five cycles (``break_length``)
+     - ``reset_core``, ``reset_axi``
+     - core reset of 5 cycles applied, the minimum is 4
+   * - Planned number of start states raised beyond reach, forced
+       expectation (``break_plan``)
+     - ``reset_core``
+     - the core resets met fewer start states or first accesses than planned
+   * - WALK_DROPPED expected as 2 after the old completion, forced
+       expectation (``break_dropped``)
+     - ``reset_core``
+     - AXI read of 028 returned 00000001 0, expected 00000002 0
+   * - Accesses before and after a reset expected to answer SLVERR, forced
+       expectation (``break_response``)
+     - ``reset_core``, ``reset_axi``
+     - AXI write of 00000021 to 008 right after the reset answered 0
+   * - Reset value of WEIGHTS expected as 0x205, forced expectation
+       (``break_first_access``)
      - ``reset_axi``
      - AXI read of 004 right after the reset returned 00000204 0, expected
        00000205 0
-   * - Requests and walker credits driven at R+1 and R+2 as well, where the
-       block may take them
-     - ``reset_core``
-     - slice 2 credit with tag 212 names no waiting request, and walker
-       request 1 on port 0 with only 0 walker credits given
-   * - Walker pool not holding its credits back after a reset with noise
-     - ``reset_core``
-     - walker credit at R+4 while the walker pool held them back
-   * - Core resets of five cycles
-     - ``reset_core``, ``reset_axi``
-     - core reset of 5 cycles applied, the minimum is 4
-   * - Planned number of start states raised beyond reach (forced
-       expectation)
-     - ``reset_core``
-     - the core resets met fewer start states or first accesses than planned
+   * - Counter read allowed to return only the count before the reset,
+       forced expectation (``break_read_value``)
+     - ``reset_axi``
+     - REQ_CAPTURED read at clk edges 1503 to 1509 returned 0
+   * - Clear cut off by the AXI reset allowed only to be lost, forced
+       expectation (``break_cut_clear``)
+     - ``reset_axi``
+     - REQ_CAPTURED reads 0 after a clear cut off by the AXI reset, expected
+       121 or 0
+   * - Sweep transfers expected to answer SLVERR, forced expectation
+       (``break_crossing_response``)
+     - ``reset_axi``
+     - REQ_CAPTURED read around a reset answered 0
 
-Both reset runs pass without the faults. A hold of the AXI readies that
-starts one ``clk`` edge late (the fault without the core entry register) is
-seen only with no ``clk_axi`` delay, so ``reset_core`` alone would miss it.
+The first message is that of the first run named. A hold of the AXI readies
+that starts one ``clk`` edge late (``break_core_early``) is seen only with no
+``clk_axi`` delay, so ``reset_core`` passes with it. The script runs that pair
+as well and expects the pass, so that a change of either run shows.
 
 The following are not checked. That the selector uses the reset values of
 the weights and the age threshold after G+2 is not seen, because the bench
