@@ -379,6 +379,18 @@ that starts one ``clk`` edge late (``break_core_early``) is seen only with no
 ``clk_axi`` delay, so ``reset_core`` passes with it. The script runs that pair
 as well and expects the pass, so that a change of either run shows.
 
+``make reset-faults`` on commit 810334d (26 December 2026, Verilator 5.046)
+gave 30 passed, 0 failed. Both clean runs passed, the 27 runs named in the
+table failed with their faults, and ``reset_core`` passed with
+``break_core_early``. It took 165 s of wall time, 137 s of them for the build,
+and its largest process (the C++ compiler) took 0.90 GB. With the hook of
+``break_axi_early`` made ineffective by an uncommitted change of
+``tb/reset_faults/faults.py`` on commit 396ea8d, the script reported that
+``reset_axi`` passed with that fault, ended with 29 passed, 1 failed and
+exited nonzero. The bench
+does not build with Verilator 5.032 of Debian, which reports LIFETIME errors
+in ``pws_tb.sv``.
+
 The following are not checked. That the selector uses the reset values of
 the weights and the age threshold after G+2 is not seen, because the bench
 does not predict the order of issue. The TLB request and walker credit ports
