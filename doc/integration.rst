@@ -10,10 +10,9 @@ belongs to the die-crossing fabric of the top and is left open. Ports and
 formats are given in the interface specification, and clocks, resets and the
 floorplan in the specification.
 
-The figures below are from run r09 and from the hand-off views written from
-its final database (run record r09 Routed block and the whole sign-off run,
-section Hand-off views). The block is not
-signed off. Figures of timing, IR drop and power that rest on the register
+The figures below are from run r12, the release run, and from the hand-off
+views written from its final database (run record r12 Release 1.0).
+The block is signed off at release 1.0. Figures of timing, IR drop and power that rest on the register
 files' abstract, typical-only views are estimates, and they are marked so.
 
 Placement on the chip
@@ -114,7 +113,7 @@ Y = 0.006 + 0.064n (201.658 = 3150 x 0.064 + 0.058), which leave 0.014 and
 would turn the fabric tracks horizontal. The hand-off check of the top
 (``flow/scripts/handoff_top.tcl``) repeats this count over every origin
 within one grid cell, from the top's own track grids and rows, and found
-x = 0 and y = 0 alone at R0 and no origin for MY or MX (r09 views).
+x = 0 and y = 0 alone at R0 and no origin for MY or MX (r12 views).
 
 Because neither copy can be mirrored, both copies have their walker ports
 on the east edge, at y = 75.756 to 130.668 um above their origin. A chip
@@ -176,7 +175,7 @@ it. Such views are for trials only.
 The pin order runs west to east on the north edge, south to north on the
 east edge and north to south on the west edge. ``doc/pws_pins.txt`` is the
 committed copy, written by ``flow/scripts/handoff_views.tcl`` from the final
-database of run r09, and the layout session fails when the hand-off views
+database of run r09 and equal to that of r12, and the layout session fails when the hand-off views
 differ from it in any line. A deliberate change of the pins is made by
 copying the new ``pws_pins.txt`` over it, together with the change.
 
@@ -197,13 +196,13 @@ on the register files) on the data paths only. ``write_timing_model`` leaves
 the derate off the clock network, in the clock tree arcs and in the clock
 part of each clock-to-output arc. Timed through the models in a top with 4 fF on
 each output, the clock-to-output delays differ from the netlist with the
-block's derates by a median of -7.4 ps at SS (-26.6 to +11.4 ps) and -6.2 ps
-at FF (-18.0 to +2.4 ps), r09, an estimate. The models hold the late arrival
-only, which the top also uses for hold. It is up to 76.9 ps above the early
-arrival of the netlist at SS and 38.4 ps at FF (r09, estimate). Hold on paths
-from ``pws`` outputs must therefore be timed flat, from ``pws.v``, the SPEF
-files and ``pws_func.sdc``, or carry an extra hold margin of 77 ps at SS and
-40 ps at FF. The top must not derate the ``pws`` instance again for setup, and it should add
+block's derates by a median of -19.8 ps at SS (-27.0 to -14.0 ps) and
+-12.3 ps at FF (-16.1 to -9.5 ps), r12, an estimate. The models hold the late
+arrival only, which the top also uses for hold. It is up to 58.3 ps above the
+early arrival of the netlist at SS and 32.9 ps at FF (r12, estimate). Hold on
+paths from ``pws`` outputs must therefore be timed flat, from ``pws.v``, the
+SPEF files and ``pws_func.sdc``, or carry an extra hold margin of 59 ps at SS
+and 33 ps at FF. The top must not derate the ``pws`` instance again for setup, and it should add
 27 ps of setup margin on paths from ``pws`` outputs to cover the spread at
 SS. The models hold the ``func`` mode only. The top times ``shift`` flat,
 from ``pws.v``, the SPEF files and ``pws_shift.sdc``.
@@ -262,8 +261,8 @@ The views are checked in these sessions. Any failure stops ``make handoff``.
        netlist
 
 Every read-back session also fails on a view that is missing or empty. The read-back
-was run on the views of the r09 database and passed, and each check was seen
-to fail on a bad or empty view (runs, r09).
+was run on the views of the r12 database and passed. Each check was seen to
+fail on a bad or empty view on the views of r09.
 
 Outline and pins
 ----------------
@@ -309,8 +308,8 @@ reserved for the top. The block's M7 grid keeps only the two tracks between
 reserved ones, and a routing obstruction covers each reserved track, so no
 block shape, signal or supply, lies on one. The abstract obstructs each of
 the block's M7 tracks with a strip one wire wide and the die high and
-leaves the reserved tracks open. In the routed database of r09 all 3,911 M7
-shapes are clear of the 1,260 reserved tracks, and so are the 3,823 M7
+leaves the reserved tracks open. In the routed database of r12 all 3,963 M7
+shapes are clear of the 1,260 reserved tracks, and so are the 3,875 M7
 shapes of its GDS.
 
 ``VDD`` and ``VSS`` are pins on the M7 straps of the power grid. There are
@@ -338,14 +337,17 @@ register-to-register paths of the block, the crossings included, are not in
 the timing models. They are closed against the window only, and the top's
 timing cannot show a lag outside it.
 
-Both trees are built to one mean insertion delay. The ``clk_axi`` tree is
-much smaller, and ``flow/scripts/clock_balance.tcl`` adds buffers at its root
-until its mean insertion at the slow corner, with placement parasitics, is
-no more than 12 ps below that of ``clk``. The table gives the insertion
-of the rising edge from the clock pin to the port registers, the registers
-that capture from an input or launch to an output. A register's insertion is
-midway between its early and late arrival with the block's derates. The
-figures are from the r09 database with extracted parasitics, measured by
+Both trees are built to one mean insertion delay at the port registers, the
+registers that capture from an input or launch to an output. The ``clk_axi``
+tree is much smaller, and ``flow/scripts/clock_balance.tcl`` puts a chain of
+buffers at its root. SLVT and LVT buffers lose different shares of their
+delay from the slow to the fast corner, so the chain mixes the two in the
+numbers that bring the mean insertion of ``clk_axi`` closest to that of
+``clk`` at both corners, with placement parasitics, and its last buffer is
+sized for the remainder. The table gives the insertion of the rising edge
+from the clock pin to the port registers. A register's insertion is midway
+between its early and late arrival with the block's derates. The figures are
+from the r12 database with extracted parasitics, measured by
 ``flow/checks/clock_insertion.tcl`` with the constraints of the hand-off,
 which have no driver on the clock ports. The spread is the latest minus the
 earliest insertion.
@@ -363,48 +365,44 @@ earliest insertion.
      - Spread (ps)
    * - SS
      - ``clk``
-     - 3,672
-     - 301.2
-     - 335.9
-     - 375.6
-     - 74.4
+     - 3,671
+     - 325.2
+     - 356.3
+     - 388.6
+     - 63.4
    * - SS
      - ``clk_axi``
      - 68
-     - 347.0
-     - 353.7
-     - 366.2
-     - 19.2
+     - 354.2
+     - 358.7
+     - 376.3
+     - 22.1
    * - FF
      - ``clk``
-     - 3,672
-     - 192.5
-     - 212.4
-     - 236.6
-     - 44.2
+     - 3,671
+     - 203.2
+     - 221.1
+     - 239.1
+     - 35.8
    * - FF
      - ``clk_axi``
      - 68
-     - 205.6
-     - 211.4
-     - 223.9
-     - 18.3
+     - 218.1
+     - 222.0
+     - 236.5
+     - 18.4
 
-At SS the mean insertion of ``clk_axi`` is 17.8 ps above that of ``clk``,
-and at FF 0.9 ps below it. The sign-off constraints drive the clock ports
-with ``BUFx4_ASAP7_75t_L``, which loads more on ``clk`` (15.4 fF at its pin)
-than on ``clk_axi`` (4.7 fF). It adds 26.2 ps to the mean of ``clk`` and
-14.0 ps to that of ``clk_axi`` at SS (10.8 and 6.6 ps at FF), and with it the
-two means are 5.6 ps apart at SS, within the 10 ps of the project's check.
-Without it they are 17.8 ps apart, and that check fails, so the balance of
-the two trees holds for a driver like ``BUFx4_ASAP7_75t_L`` at each clock
-pin. The top must drive both pins so that the lag of ``clk_axi`` behind
-``clk`` at the pins stays within the 0 to 120 ps window. Sign-off, with the
-driver, measured the mean arrival at the port registers at SS as 368.1 ps
-for ``clk`` and 367.0 ps for ``clk_axi``, and the port skew as 40.7 ps for
-``clk`` against its limit of 55.6 ps and 13.2 ps for ``clk_axi`` (r09). The models carry the insertion
-to all registers as clock tree arcs of the clock pins, without the derate
-(section Hand-off views).
+At SS the mean insertion of ``clk_axi`` is 2.4 ps above that of ``clk``,
+and at FF 0.8 ps above it, within the 10 ps of the project's check. The
+sign-off constraints drive the clock ports with ``BUFx4_ASAP7_75t_L``, which
+loads more on ``clk`` than on ``clk_axi`` and so delays ``clk`` more. With
+it, sign-off measured the mean arrival at the port registers at SS as
+363.5 ps for ``clk`` and 358.3 ps for ``clk_axi``, and the port skew as
+38.2 ps for ``clk`` against its limit of 55.6 ps and 18.0 ps for
+``clk_axi`` (r12). The top must drive both pins so that the lag of
+``clk_axi`` behind ``clk`` at the pins stays within the 0 to 120 ps window.
+The models carry the insertion to all registers as clock tree arcs of the
+clock pins, without the derate (section Hand-off views).
 
 Port budgets
 ------------
@@ -458,9 +456,8 @@ each port. The models leave the driver out, so the top's driver and load
 are counted. ``scan_en`` is held at 0 by case analysis in ``func``.
 ``axi_bresp[0]`` and ``axi_rresp[0]`` are always 0, and ``axi_wdata[31:12]``
 and ``axi_wstrb[3:2]`` are not read, because no register defines a bit above
-11. In r09 the block misses setup by 32.6 ps on 33 ingress endpoints at SS
-and hold by 2.9 ps on two register-file inputs at FF (estimates, since the
-register files take part).
+11. In r12 the block meets setup by 0.071 ps at SS and hold by 3.4 ps at FF,
+on a register-file input (estimates, since the register files take part).
 
 Resets
 ------
@@ -522,10 +519,10 @@ skew between the trees.
 
 ``tb/scan/run.sh`` shifts a pattern through all 16 chains of the routed
 netlist with ``clk_axi`` 1 ns after ``clk`` and aligned with it, and
-``tb/scan/run.sh --break`` cuts one chain and must fail. In r09 all 16 chains
+``tb/scan/run.sh --break`` cuts one chain and must fail. In r12 all 16 chains
 shifted correctly in both cases on the final netlist. The simulation has no
-delays, and capture is not simulated. Hold in ``shift`` misses by 2.9 ps at FF
-on the same two register-file inputs as in ``func`` (r09, estimate).
+delays, and capture is not simulated. Hold in ``shift`` is met by 3.4 ps at
+FF on the same register-file input as in ``func`` (r12, estimate).
 
 Power
 -----
@@ -538,12 +535,12 @@ strap of both pins (section Outline and pins) to its grid above M7.
 The specification gives the block 3% of 0.63 V (18.9 mV) of static IR drop
 on each rail at SS, counted from its M7 pins, with 2 mW assumed for each of
 the 24 register files. That is the block's share, and the drop of the top's
-grid to the pins adds to it. In r09 the block's drop at SS was 15.9 mV on
+grid to the pins adds to it. In r12 the block's drop at SS was 15.9 mV on
 ``VDD`` (2.52%) and 15.2 mV on ``VSS`` (2.42%), an estimate. With these
 figures a chip limit of 3% from the bumps would leave 3.0 mV on ``VDD`` and
 3.7 mV on ``VSS`` for the top's grid.
 
-On the sustained workload run of the testbench, the block drew 214.8 mW at
-SS, of which 168.0 mW in the register files (r09, an estimate, since the
+On the sustained workload run of the testbench, the block drew 215.3 mW at
+SS, of which 168.0 mW in the register files (r12, an estimate, since the
 register files' power rests on their abstract views). Each copy draws that
 much, so the two copies draw about 430 mW on that workload.

@@ -398,11 +398,10 @@ have no ready, so a transfer taken during a core reset is seen only by its
 effects. The sweep runs with the traffic stopped, and resets during traffic
 are covered by the other parts. That the first AXI transfer after the AXI
 reset is taken exactly at H+3 is not required, as the specification gives
-H+3 as the earliest edge. The sign-off command's netlist runs have not yet
-been made with these runs. Built by hand with the sign-off command's own
-Verilator line on the final netlist of run r09, with its clock trees,
-``reset_axi`` with the zero-delay ``clk_axi`` passed from three random starts
-and from all ones, and ``reset_core`` from one random start.
+H+3 as the earliest edge. In the release run r12 the sign-off command's
+netlist runs passed ``reset_core`` and ``reset_axi`` with the zero-delay
+``clk_axi`` on the synthesized and on the final netlist, each from three
+random starts and from all ones.
 
 Mutants
 -------

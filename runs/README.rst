@@ -117,6 +117,15 @@ fakeregfile macros' abstract, typical-only views, so they are estimates.
      - 0
      - 0 router violations, 0 judged DRC markers
      - 18,560 um2 of cells, 3 swaps to SLVT
+   * - r12
+     - 5c32df7 (flow from 6afc558)
+     - release 1.0 from an empty build folder: tree balanced at the port registers, crossing hold margin at global route, release sign-off PASS
+     - +0.071 (sign-off, SS)
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 18,571 um2 of cells, 4 swaps to SLVT
 
 Records: r01 First synthesis at WINDOW_DEPTH 4, r02 Synthesis and floorplan at
 WINDOW_DEPTH 2, r03 Placement with timing repair at WINDOW_DEPTH 2, r04
@@ -124,7 +133,8 @@ Placement with the planned bank order and the scan lockup latch, r05 Clock
 trees, r06 Global routing, r07 Detailed routing stopped by the kernel for
 memory, r08 Setup repair by threshold swaps, trial on the clock-tree
 database, r09 Routed block and the whole sign-off run, r10 Engineering change on the
-routed block, trial, r11 Closure rerun from global placement. From r05 on, timing is with propagated clocks.
+routed block, trial, r11 Closure rerun from global placement, r12 Release
+1.0. From r05 on, timing is with propagated clocks.
 
 From r09 on, timing is from sign-off's own extraction and run; the
 register files' paths still rest on their typical-only views.
