@@ -456,8 +456,9 @@ each port. The models leave the driver out, so the top's driver and load
 are counted. ``scan_en`` is held at 0 by case analysis in ``func``.
 ``axi_bresp[0]`` and ``axi_rresp[0]`` are always 0, and ``axi_wdata[31:12]``
 and ``axi_wstrb[3:2]`` are not read, because no register defines a bit above
-11. In r12 the block meets setup by 0.071 ps at SS and hold by 3.4 ps at FF,
-on a register-file input (estimates, since the register files take part).
+11. In r12 the block meets setup by 0.071 ps at SS, on a completion crossbar
+register, and hold by 3.4 ps at FF, on a register-file input (an estimate,
+since the register file takes part).
 
 Resets
 ------

@@ -24,7 +24,7 @@ changes no flow input (run record r12 Release 1.0).
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | sign-off, func: setup WNS +0.071 ps at SS, +205.4 ps at TT, +291.0 ps at FF; shift: +4.80 ns at SS; passes | r12, 5c32df7 |
-| Hold, every corner | not negative | sign-off, both modes: +8.7 ps at SS, +9.3 ps at TT, +3.4 ps at FF; passes | r12, 5c32df7 |
+| Hold, every corner | not negative | sign-off, both modes: +8.7 ps at SS, +9.3 ps at TT, +3.4 ps at FF on a register-file input (estimate, typical-only view); passes | r12, 5c32df7 |
 | Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | 0 pins over at any corner (worst slew 299 ps against 320 at SS, worst load 17.3 fF against 23.0), 0 ports without a buffer | r12, 5c32df7 |
 | Clock slew and port skew | 60 ps at TT; port registers within 5% or 30 ps | 53.8 ps at TT; port skew clk 38.2 ps (limit 55.6), clk_axi 18.0 ps at SS | r12, 5c32df7 |
 | Setup / hold uncertainty | 35 ps / 8 ps | 35 ps / 8 ps, and 155 ps / 128 ps on the crossings for the clk_axi window; the sdc, constrained and exceptions checks pass | r12, 5c32df7 |
