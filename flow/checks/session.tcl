@@ -4,7 +4,7 @@ if {![file readable $path]} {
   error "cannot read $path"
 }
 suppress_message STA 1212
-source $::env(FLOW_DIR)/scripts/libraries.tcl
+source [file normalize $::env(FLOW_DIR)/../eco/libraries.tcl]
 read_db $path
 source $platform/setRC.tcl
 set block [ord::get_db_block]

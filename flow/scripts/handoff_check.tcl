@@ -32,7 +32,7 @@ proc view {name} {
 }
 
 # the hand-off views as the top reads them
-source $::env(FLOW_DIR)/scripts/libraries.tcl
+source [file normalize $::env(FLOW_DIR)/../eco/libraries.tcl]
 quiet [list read_verilog [view pws.v]]
 quiet {link_design pws}
 foreach corner {slow fast} {

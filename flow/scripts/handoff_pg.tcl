@@ -18,7 +18,7 @@ proc view {name} {
 
 # the netlist with supplies as the top's layout-versus-schematic and power runs read it
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L SL} {
+foreach vt {L SL R} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeregfile_64x64.lef

@@ -6,19 +6,24 @@ file mkdir $out
 
 # libraries
 # With both corners loaded, write_timing_model -scene fast gives the fast model the clock-to-output delays of the
-# slow corner, so a model session reads the libraries of its own corner only.
+# slow corner, so a model session reads the libraries of its own corner only. The files are those of
+# eco/libraries.tcl.
 if {$view in {slow fast}} {
   set process [dict get {slow SS fast FF} $view]
   set lib_dir $platform/lib/NLDM
-  foreach vt {LVT SLVT} {
-    foreach family {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty [glob $lib_dir/asap7sc7p5t_${family}_${vt}_${process}_nldm_2*.lib*]
+  foreach vt {LVT SLVT RVT} {
+    foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      set files [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_${process}_nldm_${date}.lib*]
+      if {[llength $files] != 1} {
+        error "[llength $files] files of the $family $vt library at $process in $lib_dir, not one"
+      }
+      read_liberty [lindex $files 0]
     }
   }
   read_liberty $lib_dir/fakeregfile_64x64.lib
   read_liberty $lib_dir/fakeregfile_128x64.lib
 } elseif {$view in {func shift}} {
-  source $::env(FLOW_DIR)/scripts/libraries.tcl
+  source [file normalize $::env(FLOW_DIR)/../eco/libraries.tcl]
 } elseif {$view ne "layout"} {
   error "VIEW must be layout, slow, fast, func or shift, not $view"
 }

@@ -6,6 +6,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${SCAN_WORK:-$root/build/scan}
 simulator=${SCAN_SIMULATOR:-verilator}
+jobs=${SCAN_JOBS:-4}
 netlist=${SCAN_NETLIST:-$root/build/flow/6_final.v}
 cut=0
 while [ $# -gt 0 ]; do
@@ -41,7 +42,7 @@ netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
 # cell models
 lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 read_libraries=""
-for vt in LVT SLVT; do
+for vt in LVT SLVT RVT; do
   for family in AO INVBUF OA SEQ SIMPLE; do
     library=$(ls "$lib_dir"/asap7sc7p5t_${family}_${vt}_SS_nldm_2*.lib* 2> /dev/null | head -n 1)
     [ -n "$library" ] || fail "no ${family} ${vt} library at the slow corner in $lib_dir"
@@ -75,7 +76,7 @@ cycles=$(python3 tb/scan/chains.py pattern "$work/chains.json" "$work/pattern.me
 case $simulator in
   verilator)
     # C++ at -O0 builds in a tenth of the time and still shifts a pattern in seconds
-    verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+    verilator --binary --timing -j $jobs --build-jobs $jobs -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
       --x-initial unique --top-module scan_tb -Mdir "$work/verilator" -o scan_sim \
       -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
       "$work/cells.v" $models "$netlist" tb/scan/scan_tb.sv > "$work/build.log" 2>&1 \
