@@ -135,9 +135,9 @@ content of its inputs changes.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/` | the testbench, reference model, macro simulation models, the four-state run, the scan shift simulation and the reset faults |
+| `tb/` | the testbench, reference model, macro simulation models, the four-state run, the scan shift simulation, the reset faults and the pending list (`tb/pending`) |
 | `model/` | the Murphi models |
 | `flow/` | ORFS configuration, constraints by mode, the project's own stages and its own sign-off scripts (`flow/checks/`) |
-| `signoff/` | the sign-off configuration, its locked limits and the pending list |
+| `signoff/` | the sign-off configurations of releases 1.0 and 1.1, the part they share and the locked limits |
 | `doc/` | specification, interface, integration notes with the pin order (`doc/pws_pins.txt`), design review, verification |
 | `runs/` | run records and report excerpts |
