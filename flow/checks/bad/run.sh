@@ -70,5 +70,17 @@ else
   caught=$((caught + 1))
 fi
 
+# the power split on an instance table cut off inside a line
+printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nu_a\tINVx2_ASAP7_75t_R\t1e-06\t2e-06\t8e-09\t3.008e-06\nu_b\tINVx2_ASAP7_75t_L\t1e-06' \
+  > $bad/power_truncated.tsv
+echo "power table cut off inside a line"
+if python3 $checks/power_split.py $bad/power_truncated.tsv > $bad/power_split.log 2>&1; then
+  echo "  missed: the power split read it"
+  missed=$((missed + 1))
+else
+  sed 's/^/  /' $bad/power_split.log
+  caught=$((caught + 1))
+fi
+
 echo "$caught bad inputs caught, $missed missed"
 [ $missed -eq 0 ]
