@@ -13,6 +13,7 @@ export FLOW_DIR := $(CURDIR)/flow
 export BUILD
 export REPORTS := $(BUILD)/reports
 export NETLIST
+export LEAKAGE := $(BUILD)/leakage
 export SDC := $(CURDIR)/flow/constraints/flow.sdc
 
 # the platform sets DONT_USE_CELLS with '=', so it is given on the command line
@@ -40,6 +41,9 @@ global_route_inputs := flow/scripts/global_route.tcl flow/scripts/routing.tcl $(
 detail_route_inputs := flow/scripts/detail_route.tcl
 eco_inputs := flow/scripts/eco_vt_swap.tcl flow/scripts/eco_apply.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
 finish_inputs := flow/scripts/finish.tcl
+leakage_inputs := eco/leakage_swap.tcl eco/libraries.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
+leakage_apply_inputs := eco/leakage_apply.tcl eco/libraries.tcl
+leakage_gds_inputs := flow/config.mk
 
 previous_floorplan := synth
 previous_macros := floorplan
@@ -54,8 +58,11 @@ previous_global_route := cts_repair
 previous_detail_route := global_route
 previous_eco := detail_route
 previous_finish := eco
+previous_leakage := finish
+previous_leakage_apply := leakage
+previous_leakage_gds := leakage_apply
 
-.PHONY: synth floorplan place cts route eco final handoff signoff ci-flow ci-floorplan ci ci-function ci-early xprop picture routed-picture model survivors reset-faults clean FORCE
+.PHONY: synth floorplan place cts route eco final leakage handoff signoff release ci-flow ci-floorplan ci ci-function ci-early xprop picture routed-picture model survivors reset-faults clean FORCE
 .SECONDEXPANSION:
 
 synth: $(NETLIST)
@@ -65,6 +72,7 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/detail_route.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/6_final.gds
+leakage: $(LEAKAGE)/6_final.gds
 
 # A stamp holds the checksums of a stage's inputs and its previous stage's stamp. It is rewritten only when that
 # content changes, so a stage runs again exactly when its inputs or an earlier stage changed.
@@ -133,6 +141,25 @@ $(BUILD)/6_final.gds: $(BUILD)/finish.md5 $(BUILD)/eco.odb
 	$(ORFS) do-gds > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
+# release 1.1: leakage swaps on the release 1.0 database, with no cell moved and no wire changed
+$(LEAKAGE)/swaps.rpt: $(BUILD)/leakage.md5 $(BUILD)/6_final.gds
+	@mkdir -p $(LEAKAGE)
+	$(OPENROAD) eco/leakage_swap.tcl > $(LOGS)/leakage_swap.log 2>&1 || (tail -20 $(LOGS)/leakage_swap.log; exit 1)
+
+$(LEAKAGE)/6_final.odb: $(BUILD)/leakage_apply.md5 $(LEAKAGE)/swaps.rpt
+	$(OPENROAD) eco/leakage_apply.tcl > $(LOGS)/leakage_apply.log 2>&1 || (tail -20 $(LOGS)/leakage_apply.log; exit 1)
+	tail -n 1 $(LOGS)/leakage_apply.log
+
+# The flow's stream-out under a variant of its own, with RVT as a further flavour. LVT stays the first flavour, which
+# the flow takes for its own cells.
+LEAKAGE_RESULTS := $(ORFS_WORK)/results/asap7/pws/leakage
+$(LEAKAGE)/6_final.gds: $(BUILD)/leakage_gds.md5 $(LEAKAGE)/6_final.odb
+	mkdir -p $(LEAKAGE_RESULTS) $(ORFS_WORK)/logs/asap7/pws/leakage
+	cp $(LEAKAGE)/6_final.def $(LEAKAGE_RESULTS)/6_final.def
+	$(ORFS) FLOW_VARIANT=leakage ASAP7_USE_VT="LVT SLVT RVT" do-gds > $(LOGS)/leakage_gds.log 2>&1 \
+	  || (tail -20 $(LOGS)/leakage_gds.log; exit 1)
+	cp $(LEAKAGE_RESULTS)/6_final.gds $@
+
 # flow through global placement, held to its constraints, supplies and floorplan
 # These checks are single-threaded Tcl, so each takes one thread and make -j runs them side by side.
 CHECK_MODES := func shift flow
@@ -189,34 +216,75 @@ ci:
 	echo "$$(($(words $(CI_STEPS)) - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# views for the top: abstract, netlists, timing models and parasitics by corner, constraints by mode, pin order
+# views of release 1.1 for the top: abstract, netlists, timing models and parasitics by corner, constraints by mode,
+# pin order
 HANDOFF := $(BUILD)/handoff
-handoff: $(BUILD)/6_final.gds
-	DB=$(BUILD)/6_final.odb GDS=$(BUILD)/6_final.gds HANDOFF=$(HANDOFF) LOGS=$(LOGS) THREADS=3 bash flow/scripts/handoff.sh
+handoff: $(LEAKAGE)/6_final.gds
+	DB=$(LEAKAGE)/6_final.odb GDS=$(LEAKAGE)/6_final.gds HANDOFF=$(HANDOFF) LOGS=$(LOGS) THREADS=3 bash flow/scripts/handoff.sh
 
-# sign-off of the routed block and the project's own checks, each run even when an earlier one fails
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures). The sign-off command, the
-# scan runs and the four-state run go side by side with the hand-off views; the own checks follow the views, whose
-# parasitics they read.
+# sign-off of releases 1.0 and 1.1 and the project's own checks, each run even when an earlier one fails
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures). The two sign-off runs take
+# 6 cores each, and the rest follows one after another on 3: the hand-off views of 1.1, the own checks of 1.1 on
+# their parasitics, the abstract, pin order and parasitics of 1.0 by the same view sessions, the own checks of 1.0 on
+# those, the abstract and pin order of both compared, the scan shift simulation of each final netlist and the
+# four-state run. Both sign-off runs rewrite runs/signoff.csv when they record, so with --record the 1.1 run starts
+# once the 1.0 run has ended.
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/6_final.gds
+HANDOFF_1_0 := $(BUILD)/handoff_1.0
+signoff: $(BUILD)/6_final.gds $(LEAKAGE)/6_final.gds
 	@mkdir -p $(LOGS)
 	@failed=0; \
-	signoff run signoff/pws.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pws > $(LOGS)/signoff.log 2>&1 & signoff_job=$$!; \
-	bash tb/scan/run.sh $(BUILD)/6_final.v > $(LOGS)/scan.log 2>&1 & scan_job=$$!; \
-	bash tb/xprop/run.sh > $(LOGS)/xprop.log 2>&1 & xprop_job=$$!; \
-	DB=$(BUILD)/6_final.odb GDS=$(BUILD)/6_final.gds HANDOFF=$(HANDOFF) LOGS=$(LOGS) THREADS=3 bash flow/scripts/handoff.sh \
-	  > $(LOGS)/handoff.out 2>&1 || { failed=$$((failed + 1)); echo "failed: handoff"; }; \
+	count() { failed=$$((failed + 1)); echo "failed: $$1"; }; \
+	rm -f $(LOGS)/signoff.done; \
+	{ signoff run signoff/pws.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pws > $(LOGS)/signoff.log 2>&1; \
+	  status=$$?; touch $(LOGS)/signoff.done; exit $$status; } & pws_job=$$!; \
+	{ $(if $(findstring --record,$(SIGNOFF_FLAGS)),while [ ! -e $(LOGS)/signoff.done ]; do sleep 60; done;) \
+	  signoff run signoff/pws_leakage.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pws_leakage \
+	  > $(LOGS)/signoff_leakage.log 2>&1; } & leakage_job=$$!; \
+	DB=$(LEAKAGE)/6_final.odb GDS=$(LEAKAGE)/6_final.gds HANDOFF=$(HANDOFF) LOGS=$(LOGS) THREADS=3 bash flow/scripts/handoff.sh \
+	  > $(LOGS)/handoff.out 2>&1 || count handoff; \
 	tail -n 16 $(LOGS)/handoff.out; \
-	SLOW_SPEF=$(HANDOFF)/pws_slow.spef FAST_SPEF=$(HANDOFF)/pws_fast.spef CHECK_LOGS=$(LOGS)/checks \
-	  bash flow/checks/run.sh > $(LOGS)/checks.log 2>&1 || { failed=$$((failed + 1)); echo "failed: checks"; }; \
-	cat $(LOGS)/checks.log; \
-	wait $$scan_job || { failed=$$((failed + 1)); echo "failed: scan"; }; \
-	tail -n 20 $(LOGS)/scan.log; \
-	wait $$xprop_job || { failed=$$((failed + 1)); echo "failed: xprop"; }; \
+	FINAL_DB=$(LEAKAGE)/6_final.odb SLOW_SPEF=$(HANDOFF)/pws_slow.spef FAST_SPEF=$(HANDOFF)/pws_fast.spef \
+	  CHECK_LOGS=$(LOGS)/checks_1.1 bash flow/checks/run.sh > $(LOGS)/checks_1.1.log 2>&1 || count "checks 1.1"; \
+	cat $(LOGS)/checks_1.1.log; \
+	VIEWS="layout slow fast" DB=$(BUILD)/6_final.odb GDS=$(BUILD)/6_final.gds HANDOFF=$(HANDOFF_1_0) THREADS=3 \
+	  bash flow/scripts/handoff.sh > $(LOGS)/handoff_1.0.out 2>&1 || count "handoff 1.0"; \
+	tail -n 8 $(LOGS)/handoff_1.0.out; \
+	FINAL_DB=$(BUILD)/6_final.odb SLOW_SPEF=$(HANDOFF_1_0)/pws_slow.spef FAST_SPEF=$(HANDOFF_1_0)/pws_fast.spef \
+	  CHECK_LOGS=$(LOGS)/checks_1.0 bash flow/checks/run.sh > $(LOGS)/checks_1.0.log 2>&1 || count "checks 1.0"; \
+	cat $(LOGS)/checks_1.0.log; \
+	for view in pws.lef pws_pins.txt; do \
+	  cmp $(HANDOFF_1_0)/$$view $(HANDOFF)/$$view && echo "$$view of 1.1 equals that of 1.0" || count "$$view of 1.1 and 1.0"; \
+	done; \
+	SCAN_WORK=$(CURDIR)/build/scan/1.0 SCAN_JOBS=3 bash tb/scan/run.sh $(BUILD)/6_final.v > $(LOGS)/scan_1.0.log 2>&1 \
+	  || count "scan 1.0"; \
+	tail -n 20 $(LOGS)/scan_1.0.log; \
+	SCAN_WORK=$(CURDIR)/build/scan/1.1 SCAN_JOBS=3 bash tb/scan/run.sh $(LEAKAGE)/6_final.v > $(LOGS)/scan_1.1.log 2>&1 \
+	  || count "scan 1.1"; \
+	tail -n 20 $(LOGS)/scan_1.1.log; \
+	bash tb/xprop/run.sh > $(LOGS)/xprop.log 2>&1 || count xprop; \
 	tail -n 5 $(LOGS)/xprop.log; \
-	wait $$signoff_job || { failed=$$((failed + 1)); echo "failed: signoff"; }; \
+	wait $$pws_job || count "signoff 1.0"; \
 	tail -n 40 $(LOGS)/signoff.log; \
+	wait $$leakage_job || count "signoff 1.1"; \
+	tail -n 40 $(LOGS)/signoff_leakage.log; \
+	$${PYTHON_EXE:-python3} flow/checks/power_split.py 1.0=$(SIGNOFF_OUT)/pws 1.1=$(SIGNOFF_OUT)/pws_leakage || count "power split"; \
+	echo "$$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# release sign-off of both levels on the build of make signoff, side by side. --record is a run of its own, as the
+# sign-off command refuses it beside --release.
+release:
+	@mkdir -p $(LOGS)
+	@failed=0; \
+	count() { failed=$$((failed + 1)); echo "failed: $$1"; }; \
+	signoff run signoff/pws.toml --release -j 7 --out $(SIGNOFF_OUT)/pws_release > $(LOGS)/release.log 2>&1 & pws_job=$$!; \
+	signoff run signoff/pws_leakage.toml --release -j 7 --out $(SIGNOFF_OUT)/pws_leakage_release \
+	  > $(LOGS)/release_leakage.log 2>&1 & leakage_job=$$!; \
+	wait $$pws_job || count "release 1.0"; \
+	tail -n 40 $(LOGS)/release.log; \
+	wait $$leakage_job || count "release 1.1"; \
+	tail -n 40 $(LOGS)/release_leakage.log; \
 	echo "$$failed failed"; \
 	[ $$failed -eq 0 ]
 

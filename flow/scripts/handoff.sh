@@ -37,9 +37,15 @@ run() {
 cp "$GDS" "$HANDOFF/pws.gds"
 
 # the constraints are resolved against the parasitics of the two timing views, so those run first
-for view in layout slow fast func shift; do
+for view in ${VIEWS:-layout slow fast func shift}; do
   run "$view" env VIEW="$view" openroad -no_init -threads "$threads" -exit "$FLOW_DIR/scripts/handoff_views.tcl"
 done
+
+# A subset of the views (VIEWS) is written for a comparison or for its parasitics, and is not read back.
+if [ -n "${VIEWS:-}" ]; then
+  echo "handoff read-back not run: only the views $VIEWS were written"
+  exit 0
+fi
 
 # read-back
 views="pws.gds pws.lef pws_pins.txt pws.v pws_pg.v pws_slow.lib pws_fast.lib pws_slow.spef pws_fast.spef"
