@@ -127,8 +127,8 @@ repeaters must fit in the 390 ps that the walker ports leave to the top
 Hand-off views
 --------------
 
-``make handoff`` builds the block to GDS and writes the views to
-``build/flow/handoff/`` from the final database of the run alone
+``make handoff`` builds release 1.1 of the block to GDS and writes the views
+to ``build/flow/handoff/`` from its final database alone
 (``DB``, ``GDS`` and ``HANDOFF`` in the Makefile). ``flow/scripts/handoff.sh``
 writes each view in an OpenROAD session of its own
 (``flow/scripts/handoff_views.tcl``) and then loads the views as the top

@@ -120,14 +120,21 @@ as root, adds a swap file at `/var/cache/pws-route-swap` for the difference.
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | `signoff run signoff/pws.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and the four-state run, each step as soon as the files it reads are built |
 | `make place` | synthesis, floorplan, macros, pins, power grid, global and detailed placement with timing repair |
-| `make cts`, `make route`, `make eco`, `make final` | clock trees with hold repair, global and detailed routing, the setup repair by threshold swaps, fill, the final database, DEF, netlist and GDS |
-| `make handoff` | the views for the top under `build/flow/handoff/` from the final database: GDS, LEF, pin order, netlists without and with physical cells, Liberty and SPEF by corner, SDC by mode, then their read-back as a top loads them |
-| `make signoff` | everything above from a clean checkout, then `signoff run signoff/pws.toml` beside the hand-off views, the scan shift simulation and the four-state run, and the project's own checks on the views' parasitics |
-| `signoff run signoff/pws.toml --release --out build/signoff/release` | the release sign-off on the build of `make signoff`, which admits no open item and compares the figures with `runs/signoff.csv` |
+| `make cts`, `make route`, `make eco`, `make final` | clock trees with hold repair, global and detailed routing, the setup repair by threshold swaps, fill, the final database, DEF, netlist and GDS of release 1.0 |
+| `make leakage` | release 1.1 in `build/flow/leakage/`: the leakage swap list of `eco/leakage_swap.tcl` on the release 1.0 database, applied by `eco/leakage_apply.tcl` with no cell moved and fill and wires as in 1.0, then the database, DEF, netlist and GDS |
+| `make handoff` | the views of release 1.1 for the top under `build/flow/handoff/`: GDS, LEF, pin order, netlists without and with physical cells, Liberty and SPEF by corner, SDC by mode, then their read-back as a top loads them |
+| `make signoff` | everything above from a clean checkout, then `signoff run` on `signoff/pws.toml` (1.0) and `signoff/pws_leakage.toml` (1.1) side by side with the hand-off views of 1.1, the project's own checks of both levels (1.0 on the parasitics of its own timing views in `build/flow/handoff_1.0/`), a comparison of the abstract and pin order of both, the scan shift simulation of both final netlists, the four-state run and the power split of both sign-off runs |
+| `make release` | the release sign-off of both levels on the build of `make signoff`, `signoff run signoff/pws.toml --release` and `signoff run signoff/pws_leakage.toml --release` side by side (out folders `build/signoff/pws_release/` and `build/signoff/pws_leakage_release/`), which admits no open item and compares the figures with `runs/signoff.csv` |
+| `signoff run signoff/NAME.toml --record` | renews the figures of one level in `runs/signoff.csv`, in a run of its own, as the sign-off command refuses `--record` beside `--release` |
+| `python3 flow/checks/power_split.py build/signoff/pws build/signoff/pws_leakage` | internal, switching, leakage and total power of the standard cells and the register files, and standard-cell leakage by flavour, of both sign-off runs side by side |
 | `make picture`, `make routed-picture` | the layout pictures of the placed and the routed block in `runs/` |
 | `make model` | the Murphi models (outside CI) |
 | `make survivors` | the equivalence proofs of mutant survivors 28 and 93 (outside CI) |
 | `make reset-faults` | the reset runs of the bench on 23 deliberate faults planted one at a time in a temporary copy outside the repository, each of which must fail at least one of them (outside CI, about three minutes on two threads) |
+
+Open items of either level stand in `tb/pending`, one row each with its key
+and reason. The sign-off command prints them and still runs them, and refuses a
+second list beside it.
 
 Every stage writes a database under `build/flow/` and runs again only when the
 content of its inputs changes.
@@ -138,6 +145,7 @@ content of its inputs changes.
 | `tb/` | the testbench, reference model, macro simulation models, the four-state run, the scan shift simulation, the reset faults and the pending list (`tb/pending`) |
 | `model/` | the Murphi models |
 | `flow/` | ORFS configuration, constraints by mode, the project's own stages and its own sign-off scripts (`flow/checks/`) |
+| `eco/` | the change of release 1.1 on the release 1.0 database: the leakage swaps, their application and the libraries of all three flavours |
 | `signoff/` | the sign-off configurations of releases 1.0 and 1.1, the part they share and the locked limits |
 | `doc/` | specification, interface, integration notes with the pin order (`doc/pws_pins.txt`), design review, verification |
 | `runs/` | run records and report excerpts |
