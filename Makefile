@@ -228,8 +228,9 @@ handoff: $(LEAKAGE)/6_final.gds
 # their parasitics, the abstract, pin order and parasitics of 1.0 by the same view sessions, the own checks of 1.0 on
 # those, the abstract and pin order of both compared, the scan shift simulation of each final netlist and the
 # four-state run. Both sign-off runs rewrite runs/signoff.csv when they record, so with --record the 1.1 run starts
-# once the 1.0 run has ended.
+# once the 1.0 run has ended. LEAKAGE_SIGNOFF_FLAGS=--record records the 1.1 figures alone, beside an unrecorded 1.0 run.
 SIGNOFF_FLAGS ?=
+LEAKAGE_SIGNOFF_FLAGS ?=
 HANDOFF_1_0 := $(BUILD)/handoff_1.0
 signoff: $(BUILD)/6_final.gds $(LEAKAGE)/6_final.gds
 	@mkdir -p $(LOGS)
@@ -239,7 +240,7 @@ signoff: $(BUILD)/6_final.gds $(LEAKAGE)/6_final.gds
 	{ signoff run signoff/pws.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pws > $(LOGS)/signoff.log 2>&1; \
 	  status=$$?; touch $(LOGS)/signoff.done; exit $$status; } & pws_job=$$!; \
 	{ $(if $(findstring --record,$(SIGNOFF_FLAGS)),while [ ! -e $(LOGS)/signoff.done ]; do sleep 60; done;) \
-	  signoff run signoff/pws_leakage.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pws_leakage \
+	  signoff run signoff/pws_leakage.toml -j 6 $(SIGNOFF_FLAGS) $(LEAKAGE_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pws_leakage \
 	  > $(LOGS)/signoff_leakage.log 2>&1; } & leakage_job=$$!; \
 	DB=$(LEAKAGE)/6_final.odb GDS=$(LEAKAGE)/6_final.gds HANDOFF=$(HANDOFF) LOGS=$(LOGS) THREADS=3 bash flow/scripts/handoff.sh \
 	  > $(LOGS)/handoff.out 2>&1 || count handoff; \

@@ -37,9 +37,9 @@ proc connections {inst} {
 }
 
 # each line: instance, its database name, master before, master after
-# Only the three threshold steps of the ECO are taken, each between masters of one cell name that differ in the
+# Only the threshold steps of the ECO are taken, each between masters of one cell name that differ in the
 # flavour suffix alone.
-set steps {{L R} {SL L} {L SL}}
+set steps {{L R} {SL L} {SL R} {L SL}}
 set counts {}
 set count 0
 set file [open $swaps]
