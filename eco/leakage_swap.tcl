@@ -1,7 +1,7 @@
 set start_time [clock seconds]
 set build $::env(BUILD)
 set in_db [expr {[info exists ::env(IN_DB)] ? $::env(IN_DB) : "$build/6_final.odb"}]
-set out_dir [expr {[info exists ::env(LEAKAGE_DIR)] ? $::env(LEAKAGE_DIR) : "$build/leakage"}]
+set out_dir [expr {[info exists ::env(LEAKAGE)] ? $::env(LEAKAGE) : "$build/leakage"}]
 set reports $::env(REPORTS)
 if {![file readable $in_db]} {
   error "cannot read $in_db"
@@ -512,10 +512,6 @@ proc recover_leakage {threshold} {
   set limits [repair_limits $start]
   log_figures [format "leakage above %.0f ps: %d slower, %d undone for setup, %d for slew and load" \
     $threshold $picked $undone $limits]
-  if {[info exists ::env(REPORT_PATHS)]} {
-    report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap input_pins}
-    report_checks -path_delay max -corner slow -format full_clock_expanded
-  }
 }
 
 # hold misses present before the ECO are kept with their slack, so that a faster cell may not deepen them
@@ -531,7 +527,9 @@ foreach corner $corners {
 puts "hold paths under the target before the swaps: [join [lmap corner $corners {string cat $corner " " [dict size [dict get $hold_before $corner]]}] {, }]"
 repair_setup setup
 repair_hold
-set thresholds [expr {[info exists ::env(THRESHOLDS)] ? $::env(THRESHOLDS) : {400 250 160 110 80 60 45 35 28 22}}]
+# The rounds end at 80 ps, so that a cell with less setup slack keeps its flavour unless the setup or hold repair
+# takes it.
+set thresholds [expr {[info exists ::env(THRESHOLDS)] ? $::env(THRESHOLDS) : {400 250 160 110 80}}]
 foreach threshold $thresholds {
   recover_leakage $threshold
 }
