@@ -119,7 +119,7 @@ set registers 0
 foreach inst [get_cells -hierarchical *] {
   set master_name [get_property $inst ref_name]
   set vt [flavour $master_name]
-  if {$vt eq ""} {
+  if {$vt eq "" || [[[sta::sta_to_db_inst $inst] getMaster] getType] ne "CORE"} {
     continue
   }
   set keep 0
