@@ -33,9 +33,9 @@ max = 215.3
 figure = "ir_drop_pct"
 max = 2.52
 
-# standard-cell leakage: the register files' 24 x 128.9 uW comes from their typical-only Liberty view, an estimate
-# max: 0.6 x 1.0's standard-cell leakage, a placeholder of 0.0 mW until the release 1.0 figure is entered
+# standard-cell leakage, at least 40% below release 1.0's 3.063 mW (sign-off power check on the r13 build of 1.0,
+# 6.157 mW of leakage less the register files' 24 x 128.9 uW from their typical-only Liberty view, an estimate)
 [[goal]]
 figure = "standard_cell_leakage_mw"
 value = "leakage_power_mw - 3.0936"
-max = 0.0
+max = 1.837
