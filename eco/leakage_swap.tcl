@@ -360,35 +360,40 @@ proc repair_setup {label} {
 proc repair_hold {} {
   set attempts {}
   for {set round 1} {$round <= 20} {incr round} {
-    set picked {}
-    set failing 0
+    # A timing query may free the paths of an earlier search, so each path is read out before any slack is asked.
+    set failing {}
     foreach corner $::corners {
       foreach entry [failing_paths min $corner $::hold_target] {
         lassign $entry endpoint path
-        incr failing
-        dict incr attempts $corner,$endpoint
-        set shortfall [expr {($::hold_target - [get_property $path slack]) * [dict get $attempts $corner,$endpoint]}]
-        foreach stage [lsort -real -decreasing -index 2 [path_cells $path]] {
-          if {$shortfall <= 0} {
-            break
-          }
-          lassign $stage name inst delay
-          set vt [slower [flavour [get_property $inst ref_name]]]
-          if {[dict exists $picked $name]} {
-            set shortfall [expr {$shortfall - 0.25 * $delay}]
-          } elseif {$vt ne "" && ![dict exists $::frozen down,$name] && [twin [get_property $inst ref_name] $vt] ne ""
-                    && [cell_slack $inst] > $::setup_target + 20.0} {
-            dict set picked $name $vt
-            set shortfall [expr {$shortfall - 0.25 * $delay}]
-          }
+        lappend failing [list $corner $endpoint [get_property $path slack] [path_cells $path]]
+      }
+    }
+    if {[llength $failing] == 0} {
+      return
+    }
+
+    set picked {}
+    foreach entry $failing {
+      lassign $entry corner endpoint slack stages
+      dict incr attempts $corner,$endpoint
+      set shortfall [expr {($::hold_target - $slack) * [dict get $attempts $corner,$endpoint]}]
+      foreach stage [lsort -real -decreasing -index 2 $stages] {
+        if {$shortfall <= 0} {
+          break
+        }
+        lassign $stage name inst delay
+        set vt [slower [flavour [get_property $inst ref_name]]]
+        if {[dict exists $picked $name]} {
+          set shortfall [expr {$shortfall - 0.25 * $delay}]
+        } elseif {$vt ne "" && ![dict exists $::frozen down,$name] && [twin [get_property $inst ref_name] $vt] ne ""
+                  && [cell_slack $inst] > $::setup_target + 20.0} {
+          dict set picked $name $vt
+          set shortfall [expr {$shortfall - 0.25 * $delay}]
         }
       }
     }
-    if {$failing == 0} {
-      return
-    }
     if {[dict size $picked] == 0} {
-      puts "hold round $round: no cell with setup slack to spare on the $failing paths under the target"
+      puts "hold round $round: no cell with setup slack to spare on the [llength $failing] paths under the target"
       return
     }
     set previous {}
@@ -399,7 +404,7 @@ proc repair_hold {} {
     refresh
     set limits [repair_limits $previous]
     log_figures [format "hold round %d: %d paths under the target, %d slower, %d undone for slew and load" \
-      $round $failing [dict size $picked] $limits]
+      $round [llength $failing] [dict size $picked] $limits]
   }
 }
 
