@@ -11,9 +11,48 @@ formats are given in the interface specification, and clocks, resets and the
 floorplan in the specification.
 
 The figures below are from run r12, the release run, and from the hand-off
-views written from its final database (run record r12 Release 1.0).
-The block is signed off at release 1.0. Figures of timing, IR drop and power that rest on the register
-files' abstract, typical-only views are estimates, and they are marked so.
+views written from its final database (run record r12 Release 1.0), unless
+they name release 1.1 and run r13. The block is signed off at release 1.0.
+Figures of timing, IR drop and power that rest on the register files'
+abstract, typical-only views are estimates, and they are marked so.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the threshold flavour of 118,892 standard
+cells changed (run record r13): 97,450 from LVT to RVT, 20,432 from SLVT to
+RVT, 1,003 from SLVT to LVT and 7 from LVT to SLVT. Every swap is between
+masters of the same outline and pins, so no cell moved and no wire, via or
+fill shape changed. The clock-tree cells keep their flavours. For the top
+this means:
+
+- The outline, the abstract (``pws.lef``), the pin order
+  (``pws_pins.txt``, equal to ``doc/pws_pins.txt``), the supply straps and
+  the reserved M7 tracks are those of release 1.0. The sign-off command's
+  frozen check compares the 1.1 layout with the 1.0 database on logic,
+  placement, pins, pin order, outline, clock tree and every routing and via
+  layer, and passes (r13).
+- ``pws.v`` and ``pws_pg.v`` name RVT masters (suffix ``_R``) beside LVT and
+  SLVT, so a top that reads the netlists must load the kit's RVT libraries
+  too.
+- ``pws.gds`` refers to the RVT cell layouts, and a top merges it with the
+  kit's RVT cell GDS as well.
+- ``pws_slow.lib`` and ``pws_fast.lib`` are written again from the 1.1
+  database. Their arcs move with the swapped cells on the port paths.
+- ``pws_slow.spef`` and ``pws_fast.spef`` hold the same wires as 1.0.
+- Through the 1.1 models, the clock-to-output delays differ from the
+  netlist by a median of -20.4 ps at SS (-31.4 to -12.9 ps) and -12.6 ps at
+  FF (-17.3 to -9.0 ps), and the late arrival that the models hold is up to
+  69.2 ps above the netlist's early arrival at SS and 37.3 ps at FF (r13,
+  estimate). A top that times hold on ``pws`` outputs through the 1.1
+  models therefore carries 70 ps of extra hold margin at SS and 38 ps at FF
+  in place of the 59 and 33 ps of release 1.0, and 32 ps of setup margin in
+  place of 27.
+- The block's setup margin at SS is +11.3 ps in the functional mode, and its
+  internal hold margin is at least +10.8 ps at every corner (sign-off, r13),
+  against +0.071 ps and +3.4 ps in release 1.0. That covers the few
+  picoseconds by which a block's internal hold reads worse when a top times
+  both copies flat.
 
 Placement on the chip
 ---------------------

@@ -126,6 +126,15 @@ fakeregfile macros' abstract, typical-only views, so they are estimates.
      - 0
      - 0 router violations, 0 judged DRC markers
      - 18,571 um2 of cells, 4 swaps to SLVT
+   * - r13
+     - 16f119b (1.0 flow from 76d517e)
+     - release 1.0 rebuilt from an empty build folder, then release 1.1 by leakage swaps on its routed database; sign-off of both levels
+     - +11.3 (1.1 sign-off, SS), 1.0 rebuild +0.2
+     - 0
+     - +10.8 (1.1, FF), 1.0 rebuild +4.0
+     - 0
+     - 0 router violations (1.0 wires kept)
+     - 118,892 swaps, no cell moved
 
 Records: r01 First synthesis at WINDOW_DEPTH 4, r02 Synthesis and floorplan at
 WINDOW_DEPTH 2, r03 Placement with timing repair at WINDOW_DEPTH 2, r04
@@ -134,7 +143,7 @@ trees, r06 Global routing, r07 Detailed routing stopped by the kernel for
 memory, r08 Setup repair by threshold swaps, trial on the clock-tree
 database, r09 Routed block and the whole sign-off run, r10 Engineering change on the
 routed block, trial, r11 Closure rerun from global placement, r12 Release
-1.0. From r05 on, timing is with propagated clocks.
+1.0, r13 Leakage swaps on the release 1.0 database. From r05 on, timing is with propagated clocks.
 
 From r09 on, timing is from sign-off's own extraction and run; the
 register files' paths still rest on their typical-only views.

@@ -10,38 +10,47 @@ SRAM macros (16 `fakeregfile_64x64` grouping-table ways and 8
 
 ![Placed block of the release run r12, coloured by unit: ingress (blue, north), allocator (orange), request crossbar (green), banks (purple), completion crossbar (pink), selector (red), walker interface (brown), AXI registers (grey, west), counters (olive), port buffers and top-level cells (cyan); the 24 register files are outlined](runs/placed.png)
 
-Release 1.0 is signed off. The release run r12 built the block from a fresh
-clone into an empty build folder with `make signoff`, and
-`signoff run signoff/pws.toml --release` on its build read SIGNOFF PASS:
-every check passed, and lock, frozen, antenna, rebuilt, levels and faults had
-nothing to judge. The project's own checks, the scan shift simulation, the
-four-state run and the read-back of the hand-off views passed in the same run.
-The flow ran from commit 6afc558 and the sign-off command read 5c32df7, which
-changes no flow input (run record r12 Release 1.0).
+Release 1.1 is release 1.0 with the threshold flavour of 118,892 standard
+cells changed on the routed database, an engineering change that moves no
+cell and changes no wire (`make leakage`, run record r13 Leakage swaps on the
+release 1.0 database). It gives setup 11 ps of margin at SS, hold at least
+10.8 ps at every corner, and cuts the standard cells' leakage by about three
+quarters. Release 1.0 stays signed off (release run r12). Release 1.1 is not
+signed off yet: the sign-off of both levels on the r13 build is recorded in
+r13, and its release run, `make signoff` and `make release` from an empty
+build folder, has not run.
 
 ## Targets
 
-| Target | Specification | Measured | Run, commit |
+Release 1.1 figures are from the sign-off command on the r13 build
+(`signoff run signoff/pws_leakage.toml --record`, commit 16f119b, whose
+release 1.0 database is a rebuild of r12's flow), and 1.0 figures from the
+release run r12 unless marked r13.
+
+| Target | Specification | Release 1.1 (r13) | Release 1.0 (r12) |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | sign-off, func: setup WNS +0.071 ps at SS, +205.4 ps at TT, +291.0 ps at FF; shift: +4.80 ns at SS; passes | r12, 5c32df7 |
-| Hold, every corner | not negative | sign-off, both modes: +8.7 ps at SS, +9.3 ps at TT, +3.4 ps at FF on a register-file input (estimate, typical-only view); passes | r12, 5c32df7 |
-| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | 0 pins over at any corner (worst slew 299 ps against 320 at SS, worst load 17.3 fF against 23.0), 0 ports without a buffer | r12, 5c32df7 |
-| Clock slew and port skew | 60 ps at TT; port registers within 5% or 30 ps | 53.8 ps at TT; port skew clk 38.2 ps (limit 55.6), clk_axi 18.0 ps at SS | r12, 5c32df7 |
-| Setup / hold uncertainty | 35 ps / 8 ps | 35 ps / 8 ps, and 155 ps / 128 ps on the crossings for the clk_axi window; the sdc, constrained and exceptions checks pass | r12, 5c32df7 |
-| Sustained intake, evenly hashed, 4 requests a line | at least 5 requests a cycle | 5.657 | bench `+test=workload` in sign-off run r12, 5c32df7 |
-| Request bound, capture to group update | within 6 cycles | 4 (update at C4), checked on every request | bench, all runs, 56995ac |
-| Walker completion to first requester | within 7 cycles | 5, 6 when held, checked on every completion | bench, all runs, 56995ac |
-| Standard cells | about 49,000 (plan) | 114,135 after synthesis, 131,955 placed cells at sign-off, after port buffers, clock trees and hold and slew repair | r12, 5c32df7 |
-| Utilization at the start | 48%, outline 1.2:1 | 47.97%, 241.866 x 201.690 um, fixed at RTL freeze; 52.69% at the end (own check) | r12, 5c32df7 |
-| SLVT share | at most 35% of cells | 18.9% of 131,955 standard cells after the threshold swaps (own check) | r12, 5c32df7 |
-| Both clock trees at one insertion delay | equal (own check: within 10 ps at each corner) | port registers, clk_axi minus clk: +2.4 ps at the slow corner, +0.8 ps at the fast corner, extracted, without a driver on the clock pins (own check); sign-off, with the driver, reads 363.5 and 358.3 ps at SS | r12, 5c32df7 |
-| Static IR drop | within 3% per rail | VDD 2.52% (15.9 mV), VSS 2.42% (15.2 mV) at SS, 2 mW a register file (estimate) | r12, 5c32df7 |
-| Reserved M7 tracks | no block shape | 3,963 M7 shapes clear of the 1,260 reserved tracks in the routed database (own check), 3,875 in the GDS (hand-off read-back) | r12, 5c32df7 |
-| Scan | 16 chains, shift at 100 MHz | 16 chains of 1,168 to 1,177 flops, one lockup latch; the shift simulation passes on the final netlist | r12, 5c32df7 |
-| Routing | M2 to M7, reserved M7 tracks free | 0 router violations, opens or shorts, 956,527 um of wire, 1,506,357 vias; DRC 0 judged markers; LVS of pins and ports passes | r12, 5c32df7 |
-| Power | reported | 215.3 mW at SS on the workload run, 168.0 mW of it in the register files (estimate) | r12, 5c32df7 |
-| Coverage, lines and branches | at least 90% | 100%, 100%, also run in CI | r12, 5c32df7 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; survivors 28 and 93 proved equivalent on their own modules by `make survivors` (Verification, section Equivalent survivors) | r12, 5c32df7 |
+| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | setup WNS func +11.3 ps at SS, +187.8 at TT, +283.2 at FF; shift +4.87 ns at SS | +0.071 ps at SS, +205.4 at TT, +291.0 at FF; shift +4.80 ns (r13 rebuild: +0.2 ps at SS) |
+| Setup margin of release 1.1 | at least +10 ps at SS, func | +11.3 ps, input port `tlb_req_data[230]` to an ingress register | not a 1.0 target |
+| Hold, every corner | not negative; 1.1 at least +5 ps | both modes: +26.5 ps at SS, +17.5 at TT, +10.8 at FF (bank register, no register file) | +8.7 at SS, +9.3 at TT, +3.4 at FF on a register-file input (estimate); r13 rebuild +4.0 at FF |
+| Standard-cell leakage at SS, workload | 1.1 at least 40% below 1.0 | LEAKAGE_11 | 3.063 mW (r13 rebuild, estimate) |
+| Power at SS, workload | 1.1 below 1.0's 215.3 mW | POWER_11 | 215.3 mW, 168.0 mW of it in the register files (estimate) |
+| Threshold flavours | SLVT at most 35% of cells | SLVT 2.6%, LVT 8.0%, RVT 89.3% of 131,959 standard cells (swap stage) | SLVT 18.9%, LVT 81.1%, RVT 0 |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | electrical check passes | 0 pins over (worst slew 299 ps against 320 at SS, worst load 17.3 fF against 23.0), 0 ports without a buffer |
+| Clock slew and port skew | 60 ps at TT; port registers within 5% or 30 ps | CLOCKS_11 | 53.8 ps at TT; port skew clk 38.2 ps (limit 55.6), clk_axi 18.0 ps at SS |
+| Setup / hold uncertainty | 35 ps / 8 ps | as 1.0 (same constraints) | 35 ps / 8 ps, and 155 ps / 128 ps on the crossings for the clk_axi window; the sdc, constrained and exceptions checks pass |
+| Layout unchanged by the change | no cell moved, no wire changed | frozen check against the 1.0 database: logic, placement, pins, pin order, outline, clock tree and every routing and via layer, 26 of 26 items pass | not a 1.0 target |
+| Sustained intake, evenly hashed, 4 requests a line | at least 5 requests a cycle | 5.657 (same RTL) | 5.657, bench `+test=workload` |
+| Request bound, capture to group update | within 6 cycles | same RTL | 4 (update at C4), checked on every request |
+| Walker completion to first requester | within 7 cycles | same RTL | 5, 6 when held, checked on every completion |
+| Standard cells | about 49,000 (plan) | 131,959 at sign-off (r13 rebuild), none added | 114,135 after synthesis, 131,955 placed cells at sign-off |
+| Utilization at the start | 48%, outline 1.2:1 | unchanged | 47.97%, 241.866 x 201.690 um; 52.69% at the end (own check) |
+| Both clock trees at one insertion delay | equal (own check: within 10 ps at each corner) | +1.9 ps at the slow corner, +0.3 ps at the fast corner (own check, r13) | +2.4 ps at the slow corner, +0.8 ps at the fast corner (own check) |
+| Static IR drop | within 3% per rail; 1.1 no worse than 1.0 | IR_11 | VDD 2.52% (15.9 mV), VSS 2.42% (15.2 mV) at SS (estimate) |
+| Reserved M7 tracks | no block shape | unchanged wires (frozen check) | 3,963 M7 shapes clear of the 1,260 reserved tracks (own check) |
+| Scan | 16 chains, shift at 100 MHz | the shift simulation passes on the 1.1 netlist, 16 chains (r13) | 16 chains of 1,168 to 1,177 flops, one lockup latch; shift simulation passes |
+| Routing | M2 to M7, reserved M7 tracks free | ROUTING_11 | 0 router violations, opens or shorts, 956,527 um, 1,506,357 vias; DRC 0 judged markers; LVS passes |
+| Coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% |
+| Mutants | 26 of 30, 14 of 20 in control | MUTANTS_11 | 29 of 30 and 19 of 20; survivors 28 and 93 proved equivalent (`make survivors`) |
 
 The planned size of 49,000 cells could not be met: the first synthesis gave
 123,036 cells at `WINDOW_DEPTH` 4 and 114,159 at the smallest accepted depth
@@ -70,29 +79,38 @@ lockup latch, a buffer at every signal port, placement, clock trees balanced
 at the port registers, setup and hold repair after the tree and at global
 route, global and detailed routing, the threshold swaps on the routed
 database, fill, the GDS, the hand-off views with their read-back, and the
-release sign-off (run r12). In r12, from an empty build folder, synthesis
-took 4 minutes, placement 17, the clock trees and their repair 16, global
-routing with repair 46 (hold repair to a 15 ps margin, 20 ps more on the
-paths from `clk` into `clk_axi`), detailed routing 1 h 45 min, the swaps 8
-and fill and the GDS 5, 3 h 20 min to the GDS. The hand-off views took 23
-minutes and the release sign-off 67 with 8 jobs.
+release sign-off of 1.0 (run r12), and the leakage swaps of release 1.1
+with their sign-off configuration (run r13). In r13, from an empty build
+folder, release 1.0 took 3 h 35 min to the GDS (detailed routing 1 h 51
+min), the swap stage of 1.1 took 27 minutes, and its application and GDS two.
 
 Open:
 
-- Setup at SS is met by 0.071 ps. The swap stage stops at a setup target of
-  0 ps, so the block has no margin beyond the sign-off derates and
-  uncertainty.
-- The detailed router peaks at about 46 GB on this 47 GB machine (GNU time
-  46,934,556 kB in r12). Neither its thread count nor the allocator's
+- Release 1.1 has no release run yet. `make signoff` and `make release`
+  from an empty build folder have not run on it. Run r13 signed off both
+  levels by hand on one build (`signoff run` on each configuration, the
+  1.1 run with `--record`), and the hand-off views of 1.1 were written
+  there, but their read-back stopped before the `shift` mode for lack of
+  memory beside the two sign-off runs (run record r13).
+- The rebuilt release 1.0 database of r13 is not r12's: the same scripts
+  and thread counts gave 5,986 and 2,468 hold buffers against r12's 5,987
+  and 2,461, and other wire totals. Its sign-off read setup +0.2 ps and hold
+  +4.0 ps at FF.
+- The detailed router peaks at about 46 to 48 GB on this 47 GB machine (GNU
+  time 48,403,400 kB in r13). Neither its thread count nor the allocator's
   settings move the peak (run r11), so `make` adds swap before it where
   memory and swap fall short of 64 GB.
 - The timing models leave the derate off the clock network and hold the
   late clock-to-output only, so the top must time hold on the `pws` outputs
-  flat or with 59 ps (SS) and 33 ps (FF) of margin (integration notes,
-  section Hand-off views).
-- `make signoff` was given `SIGNOFF_FLAGS="--release --record"` in r12,
-  which the sign-off command refuses, so the release sign-off was started on
-  the same build by hand (run record r12).
+  flat or with 70 ps (SS) and 38 ps (FF) of margin in release 1.1
+  (integration notes, section Release 1.1).
+- The flow's own library list (`flow/scripts/libraries.tcl`) still loads
+  LVT and SLVT only, as the release 1.0 flow must stay as it is. Every
+  reader of a 1.1 database (the swap stage, the hand-off views and their
+  read-back, the own checks, the scan shift simulation) loads RVT as well,
+  through `eco/libraries.tcl` or its own list.
+- About 9,100 hold buffers stay in both releases (flow/scripts/hold_buffers.tcl,
+  run record r13). Removing them needs a new placement.
 - The lock check reads N/A in a clone without the locked limits beside it.
   `signoff lock` passes in the working checkout.
 - The reserved-track rule is written out in `flow/scripts/floorplan.tcl`,
@@ -127,6 +145,7 @@ as root, adds a swap file at `/var/cache/pws-route-swap` for the difference.
 | `make release` | the release sign-off of both levels on the build of `make signoff`, `signoff run signoff/pws.toml --release` and `signoff run signoff/pws_leakage.toml --release` side by side (out folders `build/signoff/pws_release/` and `build/signoff/pws_leakage_release/`), which admits no open item and compares the figures with `runs/signoff.csv` |
 | `signoff run signoff/NAME.toml --record` | renews the figures of one level in `runs/signoff.csv`, in a run of its own, as the sign-off command refuses `--record` beside `--release` |
 | `python3 flow/checks/power_split.py build/signoff/pws build/signoff/pws_leakage` | internal, switching, leakage and total power of the standard cells and the register files, and standard-cell leakage by flavour, of both sign-off runs side by side |
+| `DB=build/flow/6_final.odb openroad -no_init -exit flow/scripts/hold_buffers.tcl` | the hold buffers of a database by endpoint (scan input, data input, register-file pin group), launch, clocks, unit and chain length |
 | `make picture`, `make routed-picture` | the layout pictures of the placed and the routed block in `runs/` |
 | `make model` | the Murphi models (outside CI) |
 | `make survivors` | the equivalence proofs of mutant survivors 28 and 93 (outside CI) |
