@@ -70,12 +70,65 @@ cell's setup slack while it still held the paths of its hold search, and that
 query frees them. The stage now reads every path out before it asks any
 slack (16f119b), and the second run went through in 27 minutes.
 
+Sign-off
+--------
+
+Both levels were signed off by hand on the r13 build, each with its own
+output folder: ``signoff run signoff/pws.toml -j 8`` on release 1.0 and,
+beside it, ``signoff run signoff/pws_leakage.toml -j 7 --record`` on release
+1.1, the first run of that configuration, which has no recorded figures to
+compare with before it.
+
+.. code-block:: text
+
+   SIGNOFF PASS pws: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       26 of 26 items passed, 570 s        (pws_leakage)
+   PASS  slack        36 of 36 items passed, 1356 s       (pws_leakage)
+   PASS  power        4 of 4 items passed, 3117 s         (pws_leakage)
+   VERDICT_11
+
+The swap stage's own figures were close to the sign-off's: setup at SS
++12.4 ps in the stage and +11.3 ps in sign-off (the input port
+``tlb_req_data[230]`` to ``u_ingress[4].u_ingress/bank_request[6]``), hold at
+FF +10.8 ps in both (``u_ingress[7]`` to
+``u_bank[1].u_bank/u_pipe/allocated[31]``, a register, so no estimate). The
+1.0 run compared its figures with r12's record and passed. The 1.1
+hand-off views were written from the 1.1 database by ``make handoff`` beside
+the two runs. Its read-back passed for the layout, the GDS, the top with
+both copies, the supply netlist and the functional mode, and then stopped
+before the shift mode with 11 GB of memory available against the 12 GB that
+it asks for. The shift read-back (``flow/scripts/handoff_check.tcl`` with
+``MODE=shift``) was run by hand afterwards and passed. The own checks of 1.1
+on the parasitics of its views passed (reserved tracks 4,027 M7 shapes clear,
+SLVT 2.6% with LVT 8.0% and RVT 89.3%, clock insertion +1.9 ps slow and
++0.3 ps fast), and the scan shift simulation passed on the 1.1 netlist
+(``SCAN PASS``, 237 s). The four-state run needs no layout and is the one of
+1.0.
+
+Power from the sign-off's instance table, split by
+``flow/checks/power_split.py`` (both levels at SS on the same workload, the
+register files from their typical-only view, estimates):
+
+.. code-block:: text
+
+   mW                                       1.0         1.1  difference
+   standard cells
+     internal                            27.743      24.740      -3.003
+     switching                           16.506      16.250      -0.256
+     leakage                              3.063       0.691      -2.373
+     total                               47.312      41.680      -5.631
+   register files
+     total                              120.022     120.018      -0.004
+
+The sign-off's ``power_mw`` adds the 2.0 mW of each register file that the
+configuration states (48 mW), so it reads 215.33 mW for 1.0 and 209.70 mW
+for 1.1.
+
 Results
 -------
 
 Figures of the swap stage are its own, from the flow's extraction, and the
-leakage there is Liberty's with the timer's default activity. Sign-off
-figures follow once its runs end.
+leakage there is Liberty's with the timer's default activity.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +145,24 @@ figures follow once its runs end.
    * - standard-cell leakage at SS (mW), swap stage
      - 2.916
      - 0.700
+   * - setup WNS func, SS / TT / FF (ps), sign-off
+     - +0.2 / +204.0 / +291.4
+     - +11.3 / +187.8 / +283.2
+   * - setup WNS shift, SS (ps), sign-off
+     - +4,902
+     - +4,874
+   * - hold WNS, both modes, SS / TT / FF (ps), sign-off
+     - +9.5 / +6.5 / +4.0
+     - +26.5 / +17.5 / +10.8
+   * - standard-cell leakage at SS, workload (mW), sign-off
+     - 3.063
+     - 0.691 (-77.4%)
+   * - power at SS, workload (mW), sign-off
+     - 215.33
+     - 209.70
+   * - IR drop at SS, VDD / VSS (%), sign-off
+     - 2.519 / 2.418
+     - 2.519 / 2.418 (15.868 and 15.235 mV, against 15.870 and 15.236)
    * - SLVT / LVT / RVT cells
      - 24,909 / 107,050 / 0
      - 3,481 / 10,596 / 117,882

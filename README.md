@@ -32,8 +32,8 @@ release run r12 unless marked r13.
 | Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | setup WNS func +11.3 ps at SS, +187.8 at TT, +283.2 at FF; shift +4.87 ns at SS | +0.071 ps at SS, +205.4 at TT, +291.0 at FF; shift +4.80 ns (r13 rebuild: +0.2 ps at SS) |
 | Setup margin of release 1.1 | at least +10 ps at SS, func | +11.3 ps, input port `tlb_req_data[230]` to an ingress register | not a 1.0 target |
 | Hold, every corner | not negative; 1.1 at least +5 ps | both modes: +26.5 ps at SS, +17.5 at TT, +10.8 at FF (bank register, no register file) | +8.7 at SS, +9.3 at TT, +3.4 at FF on a register-file input (estimate); r13 rebuild +4.0 at FF |
-| Standard-cell leakage at SS, workload | 1.1 at least 40% below 1.0 | LEAKAGE_11 | 3.063 mW (r13 rebuild, estimate) |
-| Power at SS, workload | 1.1 below 1.0's 215.3 mW | POWER_11 | 215.3 mW, 168.0 mW of it in the register files (estimate) |
+| Standard-cell leakage at SS, workload | 1.1 at least 40% below 1.0 | 0.691 mW, 77.4% below 1.0 (sign-off power check; `flow/checks/power_split.py`), estimate | 3.063 mW (r13 rebuild, estimate) |
+| Power at SS, workload | 1.1 below 1.0's 215.3 mW | 209.7 mW, 168.0 mW of it in the register files (estimate) | 215.3 mW, 168.0 mW of it in the register files (estimate) |
 | Threshold flavours | SLVT at most 35% of cells | SLVT 2.6%, LVT 8.0%, RVT 89.3% of 131,959 standard cells (swap stage) | SLVT 18.9%, LVT 81.1%, RVT 0 |
 | Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | electrical check passes | 0 pins over (worst slew 299 ps against 320 at SS, worst load 17.3 fF against 23.0), 0 ports without a buffer |
 | Clock slew and port skew | 60 ps at TT; port registers within 5% or 30 ps | CLOCKS_11 | 53.8 ps at TT; port skew clk 38.2 ps (limit 55.6), clk_axi 18.0 ps at SS |
@@ -45,7 +45,7 @@ release run r12 unless marked r13.
 | Standard cells | about 49,000 (plan) | 131,959 at sign-off (r13 rebuild), none added | 114,135 after synthesis, 131,955 placed cells at sign-off |
 | Utilization at the start | 48%, outline 1.2:1 | unchanged | 47.97%, 241.866 x 201.690 um; 52.69% at the end (own check) |
 | Both clock trees at one insertion delay | equal (own check: within 10 ps at each corner) | +1.9 ps at the slow corner, +0.3 ps at the fast corner (own check, r13) | +2.4 ps at the slow corner, +0.8 ps at the fast corner (own check) |
-| Static IR drop | within 3% per rail; 1.1 no worse than 1.0 | IR_11 | VDD 2.52% (15.9 mV), VSS 2.42% (15.2 mV) at SS (estimate) |
+| Static IR drop | within 3% per rail; 1.1 no worse than 1.0 | VDD 2.519% (15.9 mV), VSS 2.418% (15.2 mV) at SS (estimate), 1.0 rebuild 2.519% and 2.418% | VDD 2.52% (15.9 mV), VSS 2.42% (15.2 mV) at SS (estimate) |
 | Reserved M7 tracks | no block shape | unchanged wires (frozen check) | 3,963 M7 shapes clear of the 1,260 reserved tracks (own check) |
 | Scan | 16 chains, shift at 100 MHz | the shift simulation passes on the 1.1 netlist, 16 chains (r13) | 16 chains of 1,168 to 1,177 flops, one lockup latch; shift simulation passes |
 | Routing | M2 to M7, reserved M7 tracks free | ROUTING_11 | 0 router violations, opens or shorts, 956,527 um, 1,506,357 vias; DRC 0 judged markers; LVS passes |
@@ -90,8 +90,11 @@ Open:
   from an empty build folder have not run on it. Run r13 signed off both
   levels by hand on one build (`signoff run` on each configuration, the
   1.1 run with `--record`), and the hand-off views of 1.1 were written
-  there, but their read-back stopped before the `shift` mode for lack of
-  memory beside the two sign-off runs (run record r13).
+  there. Their read-back stopped before the `shift` mode for lack of memory
+  beside the two sign-off runs, and that part passed when run by hand
+  afterwards (run record r13). `make signoff` itself, with both sign-off
+  runs, the views and the own checks of both levels in one recipe, has not
+  run on the full design.
 - The rebuilt release 1.0 database of r13 is not r12's: the same scripts
   and thread counts gave 5,986 and 2,468 hold buffers against r12's 5,987
   and 2,461, and other wire totals. Its sign-off read setup +0.2 ps and hold
