@@ -76,8 +76,8 @@ Sign-off
 Both levels were signed off by hand on the r13 build, each with its own
 output folder: ``signoff run signoff/pws.toml -j 8`` on release 1.0 and,
 beside it, ``signoff run signoff/pws_leakage.toml -j 7 --record`` on release
-1.1, the first run of that configuration, which has no recorded figures to
-compare with before it.
+1.1, the first run of that configuration, which had no recorded figures to
+compare with. It wrote 14 figures of ``pws_leakage`` to ``runs/signoff.csv``.
 
 .. code-block:: text
 
@@ -85,7 +85,9 @@ compare with before it.
    PASS  frozen       26 of 26 items passed, 570 s        (pws_leakage)
    PASS  slack        36 of 36 items passed, 1356 s       (pws_leakage)
    PASS  power        4 of 4 items passed, 3117 s         (pws_leakage)
-   VERDICT_11
+   SIGNOFF PASS pws_leakage: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   goals: 5.657 (at least 5), 48782 (at most 48782), 0.01127 (at least 0.01), 0.010832 (at least 0.005),
+          209.7 (at most 215.3), 2.5187 (at most 2.52), 0.69067 (at most 1.837)
 
 The swap stage's own figures were close to the sign-off's: setup at SS
 +12.4 ps in the stage and +11.3 ps in sign-off (the input port

@@ -16,9 +16,11 @@ cell and changes no wire (`make leakage`, run record r13 Leakage swaps on the
 release 1.0 database). It gives setup 11 ps of margin at SS, hold at least
 10.8 ps at every corner, and cuts the standard cells' leakage by about three
 quarters. Release 1.0 stays signed off (release run r12). Release 1.1 is not
-signed off yet: the sign-off of both levels on the r13 build is recorded in
-r13, and its release run, `make signoff` and `make release` from an empty
-build folder, has not run.
+signed off as a release yet. On the r13 build its sign-off read SIGNOFF PASS
+(`signoff run signoff/pws_leakage.toml --record`, 28 passed, every goal of
+the change met), and release 1.0 on the same build read SIGNOFF PASS too,
+but the release run, `make signoff` and `make release` from an empty build
+folder, has not run.
 
 ## Targets
 
@@ -36,7 +38,7 @@ release run r12 unless marked r13.
 | Power at SS, workload | 1.1 below 1.0's 215.3 mW | 209.7 mW, 168.0 mW of it in the register files (estimate) | 215.3 mW, 168.0 mW of it in the register files (estimate) |
 | Threshold flavours | SLVT at most 35% of cells | SLVT 2.6%, LVT 8.0%, RVT 89.3% of 131,959 standard cells (swap stage) | SLVT 18.9%, LVT 81.1%, RVT 0 |
 | Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | electrical check passes | 0 pins over (worst slew 299 ps against 320 at SS, worst load 17.3 fF against 23.0), 0 ports without a buffer |
-| Clock slew and port skew | 60 ps at TT; port registers within 5% or 30 ps | CLOCKS_11 | 53.8 ps at TT; port skew clk 38.2 ps (limit 55.6), clk_axi 18.0 ps at SS |
+| Clock slew and port skew | 60 ps at TT; port registers within 5% or 30 ps | 53.3 ps at TT; port skew clk 37.2 ps (limit 55.6), clk_axi 19.0 ps at SS | 53.8 ps at TT; port skew clk 38.2 ps (limit 55.6), clk_axi 18.0 ps at SS |
 | Setup / hold uncertainty | 35 ps / 8 ps | as 1.0 (same constraints) | 35 ps / 8 ps, and 155 ps / 128 ps on the crossings for the clk_axi window; the sdc, constrained and exceptions checks pass |
 | Layout unchanged by the change | no cell moved, no wire changed | frozen check against the 1.0 database: logic, placement, pins, pin order, outline, clock tree and every routing and via layer, 26 of 26 items pass | not a 1.0 target |
 | Sustained intake, evenly hashed, 4 requests a line | at least 5 requests a cycle | 5.657 (same RTL) | 5.657, bench `+test=workload` |
@@ -48,9 +50,9 @@ release run r12 unless marked r13.
 | Static IR drop | within 3% per rail; 1.1 no worse than 1.0 | VDD 2.519% (15.9 mV), VSS 2.418% (15.2 mV) at SS (estimate), 1.0 rebuild 2.519% and 2.418% | VDD 2.52% (15.9 mV), VSS 2.42% (15.2 mV) at SS (estimate) |
 | Reserved M7 tracks | no block shape | unchanged wires (frozen check) | 3,963 M7 shapes clear of the 1,260 reserved tracks (own check) |
 | Scan | 16 chains, shift at 100 MHz | the shift simulation passes on the 1.1 netlist, 16 chains (r13) | 16 chains of 1,168 to 1,177 flops, one lockup latch; shift simulation passes |
-| Routing | M2 to M7, reserved M7 tracks free | ROUTING_11 | 0 router violations, opens or shorts, 956,527 um, 1,506,357 vias; DRC 0 judged markers; LVS passes |
+| Routing | M2 to M7, reserved M7 tracks free | 1.0's wires kept (frozen check); routing check 0 violations, opens or shorts, 956,566 um; DRC 0 judged markers; LVS passes | 0 router violations, opens or shorts, 956,527 um, 1,506,357 vias; DRC 0 judged markers; LVS passes |
 | Coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% |
-| Mutants | 26 of 30, 14 of 20 in control | MUTANTS_11 | 29 of 30 and 19 of 20; survivors 28 and 93 proved equivalent (`make survivors`) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (same RTL and bench) | 29 of 30 and 19 of 20; survivors 28 and 93 proved equivalent (`make survivors`) |
 
 The planned size of 49,000 cells could not be met: the first synthesis gave
 123,036 cells at `WINDOW_DEPTH` 4 and 114,159 at the smallest accepted depth
