@@ -26,8 +26,9 @@ folder, has not run.
 
 Release 1.1 figures are from the sign-off command on the r13 build
 (`signoff run signoff/pws_leakage.toml --record`, commit 16f119b, whose
-release 1.0 database is a rebuild of r12's flow), and 1.0 figures from the
-release run r12 unless marked r13.
+release 1.0 database is a rebuild of r12's flow from 76d517e), and 1.0
+figures from the release run r12 (sign-off on commit 5c32df7, flow from
+6afc558) unless marked r13.
 
 | Target | Specification | Release 1.1 (r13) | Release 1.0 (r12) |
 |---|---|---|---|
