@@ -18,7 +18,10 @@ export SDC := $(CURDIR)/flow/constraints/flow.sdc
 
 # the platform sets DONT_USE_CELLS with '=', so it is given on the command line
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+# The flow's Makefile builds 1_2_yosys.v and 1_2_yosys.sdc by one rule without grouping, so under make -j it may start
+# synthesis twice at once in one folder, and one run then reads the other's mem.json half written. Its make runs
+# serially (-j 1) whatever the caller's job count.
+ORFS := $(MAKE) -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -223,22 +226,33 @@ handoff: $(LEAKAGE)/6_final.gds
 	DB=$(LEAKAGE)/6_final.odb GDS=$(LEAKAGE)/6_final.gds HANDOFF=$(HANDOFF) LOGS=$(LOGS) THREADS=3 bash flow/scripts/handoff.sh
 
 # sign-off of releases 1.0 and 1.1 and the project's own checks, each run even when an earlier one fails
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures). The two sign-off runs take
-# 6 cores each, and the rest follows one after another on 3: the hand-off views of 1.1, the own checks of 1.1 on
-# their parasitics, the abstract, pin order and parasitics of 1.0 by the same view sessions, the own checks of 1.0 on
-# those, the abstract and pin order of both compared, the scan shift simulation of each final netlist and the
-# four-state run. Both sign-off runs rewrite runs/signoff.csv when they record, so with --record the 1.1 run starts
-# once the 1.0 run has ended. LEAKAGE_SIGNOFF_FLAGS=--record records the 1.1 figures alone, beside an unrecorded 1.0 run.
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures). The sign-off of 1.0 starts
+# once the 1.0 GDS is built and runs beside the leakage swap stage of 1.1, which reads only the 1.0 database. The two
+# sign-off runs take 6 cores each, and the rest follows one after another on 3: the hand-off views of 1.1, the own
+# checks of 1.1 on their parasitics, the abstract, pin order and parasitics of 1.0 by the same view sessions, the own
+# checks of 1.0 on those, the abstract and pin order of both compared, the scan shift simulation of each final netlist
+# and the four-state run. Both sign-off runs rewrite runs/signoff.csv when they record, so with --record the 1.1 run
+# starts once the 1.0 run has ended. LEAKAGE_SIGNOFF_FLAGS=--record records the 1.1 figures alone, beside an
+# unrecorded 1.0 run.
 SIGNOFF_FLAGS ?=
 LEAKAGE_SIGNOFF_FLAGS ?=
 HANDOFF_1_0 := $(BUILD)/handoff_1.0
-signoff: $(BUILD)/6_final.gds $(LEAKAGE)/6_final.gds
+signoff:
+	@$(MAKE) --no-print-directory $(BUILD)/6_final.gds
 	@mkdir -p $(LOGS)
 	@failed=0; \
 	count() { failed=$$((failed + 1)); echo "failed: $$1"; }; \
 	rm -f $(LOGS)/signoff.done; \
 	{ signoff run signoff/pws.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pws > $(LOGS)/signoff.log 2>&1; \
 	  status=$$?; touch $(LOGS)/signoff.done; exit $$status; } & pws_job=$$!; \
+	if ! $(MAKE) --no-print-directory $(LEAKAGE)/6_final.gds > $(LOGS)/make_leakage.log 2>&1; then \
+	  tail -n 20 $(LOGS)/make_leakage.log; \
+	  wait $$pws_job || count "signoff 1.0"; \
+	  tail -n 40 $(LOGS)/signoff.log; \
+	  count "release 1.1 build"; \
+	  exit 1; \
+	fi; \
+	cat $(LOGS)/make_leakage.log; \
 	{ $(if $(findstring --record,$(SIGNOFF_FLAGS)),while [ ! -e $(LOGS)/signoff.done ]; do sleep 60; done;) \
 	  signoff run signoff/pws_leakage.toml -j 6 $(SIGNOFF_FLAGS) $(LEAKAGE_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pws_leakage \
 	  > $(LOGS)/signoff_leakage.log 2>&1; } & leakage_job=$$!; \

@@ -11,17 +11,27 @@ mkdir -p "$HANDOFF" "$logs"
 rm -f "$HANDOFF"/pws*.{gds,lef,v,lib,spef,sdc,txt} "$HANDOFF"/timing_*.rpt
 
 # A session of the full block takes a few GB, and the detailed router can take nearly all of the machine, so a
-# session is not started without that much memory to spare.
+# session is not started without that much memory to spare. Beside the two sign-off runs of make signoff the memory
+# comes and goes, so a session waits for it, up to MEMORY_WAIT_S seconds, and fails when it does not come.
 min_available_gb=${MIN_AVAILABLE_GB:-12}
+memory_wait_s=${MEMORY_WAIT_S:-3600}
 
 run() {
   local name=$1
   shift
-  local available
-  available=$(awk '/^MemAvailable:/ {print int($2 / 1048576)}' /proc/meminfo)
-  if [ "$available" -lt "$min_available_gb" ]; then
-    echo "handoff $name not started: $available GB of memory available, $min_available_gb GB needed"
-    exit 1
+  local available waited=0
+  while :; do
+    available=$(awk '/^MemAvailable:/ {print int($2 / 1048576)}' /proc/meminfo)
+    [ "$available" -ge "$min_available_gb" ] && break
+    if [ "$waited" -ge "$memory_wait_s" ]; then
+      echo "handoff $name not started: $available GB of memory available after $waited s, $min_available_gb GB needed"
+      exit 1
+    fi
+    sleep 30
+    waited=$((waited + 30))
+  done
+  if [ "$waited" -gt 0 ]; then
+    echo "handoff $name waited $waited s for $min_available_gb GB of memory"
   fi
   local start=$SECONDS
   if ! "$@" > "$logs/handoff_$name.log" 2>&1; then
