@@ -94,6 +94,15 @@ The swap stage's own figures were close to the sign-off's: setup at SS
 ``tlb_req_data[230]`` to ``u_ingress[4].u_ingress/bank_request[6]``), hold at
 FF +10.8 ps in both (``u_ingress[7]`` to
 ``u_bank[1].u_bank/u_pipe/allocated[31]``, a register, so no estimate). The
+1.1 ps between the two setup figures lies on an input port, whose budget
+counts from a reference register near the mean clock arrival (the
+constraints' ``at_mean_arrival``). The sign-off times one corner a session
+and picks a register for each corner (at SS ``u_counters/counter_value[96]``
+for the core clock and ``u_axi/write_data[4]`` for ``clk_axi``, other
+registers at TT and FF, as its effective constraints show), while the swap
+stage loads the three corners in one session, where one register is picked
+for all three. The port budgets of the two differ by that choice; the
+latency difference of the two registers was not measured. The
 1.0 run compared its figures with r12's record and passed. The 1.1
 hand-off views were written from the 1.1 database by ``make handoff`` beside
 the two runs. Its read-back passed for the layout, the GDS, the top with

@@ -147,7 +147,7 @@ as root, adds a swap file at `/var/cache/pws-route-swap` for the difference.
 | `make cts`, `make route`, `make eco`, `make final` | clock trees with hold repair, global and detailed routing, the setup repair by threshold swaps, fill, the final database, DEF, netlist and GDS of release 1.0 |
 | `make leakage` | release 1.1 in `build/flow/leakage/`: the leakage swap list of `eco/leakage_swap.tcl` on the release 1.0 database, applied by `eco/leakage_apply.tcl` with no cell moved and fill and wires as in 1.0, then the database, DEF, netlist and GDS |
 | `make handoff` | the views of release 1.1 for the top under `build/flow/handoff/`: GDS, LEF, pin order, netlists without and with physical cells, Liberty and SPEF by corner, SDC by mode, then their read-back as a top loads them |
-| `make signoff` | everything above from a clean checkout, then `signoff run` on `signoff/pws.toml` (1.0) and `signoff/pws_leakage.toml` (1.1) side by side with the hand-off views of 1.1, the project's own checks of both levels (1.0 on the parasitics of its own timing views in `build/flow/handoff_1.0/`), a comparison of the abstract and pin order of both, the scan shift simulation of both final netlists, the four-state run and the power split of both sign-off runs |
+| `make signoff` | everything above from a clean checkout, then `signoff run` on `signoff/pws.toml` (1.0), which starts once the 1.0 GDS is built and runs beside the swap stage of 1.1, and on `signoff/pws_leakage.toml` (1.1), with the hand-off views of 1.1, the project's own checks of both levels (1.0 on the parasitics of its own timing views in `build/flow/handoff_1.0/`), a comparison of the abstract and pin order of both, the scan shift simulation of both final netlists, the four-state run and the power split of both sign-off runs |
 | `make release` | the release sign-off of both levels on the build of `make signoff`, `signoff run signoff/pws.toml --release` and `signoff run signoff/pws_leakage.toml --release` side by side (out folders `build/signoff/pws_release/` and `build/signoff/pws_leakage_release/`), which admits no open item and compares the figures with `runs/signoff.csv` |
 | `signoff run signoff/NAME.toml --record` | renews the figures of one level in `runs/signoff.csv`, in a run of its own, as the sign-off command refuses `--record` beside `--release` |
 | `python3 flow/checks/power_split.py build/signoff/pws build/signoff/pws_leakage` | internal, switching, leakage and total power of the standard cells and the register files, and standard-cell leakage by flavour, of both sign-off runs side by side |
