@@ -230,10 +230,10 @@ handoff: $(LEAKAGE)/6_final.gds
 # once the 1.0 GDS is built and runs beside the leakage swap stage of 1.1, which reads only the 1.0 database. The two
 # sign-off runs take 6 cores each, and the rest follows one after another on 3: the hand-off views of 1.1, the own
 # checks of 1.1 on their parasitics, the abstract, pin order and parasitics of 1.0 by the same view sessions, the own
-# checks of 1.0 on those, the abstract and pin order of both compared, the scan shift simulation of each final netlist
-# and the four-state run. Both sign-off runs rewrite runs/signoff.csv when they record, so with --record the 1.1 run
-# starts once the 1.0 run has ended. LEAKAGE_SIGNOFF_FLAGS=--record records the 1.1 figures alone, beside an
-# unrecorded 1.0 run.
+# checks of 1.0 on those, the abstract (outside the implant layers) and pin order of both compared, the scan shift
+# simulation of each final netlist and the four-state run. Both sign-off runs rewrite runs/signoff.csv when they
+# record, so with --record the 1.1 run starts once the 1.0 run has ended. LEAKAGE_SIGNOFF_FLAGS=--record records the
+# 1.1 figures alone, beside an unrecorded 1.0 run.
 SIGNOFF_FLAGS ?=
 LEAKAGE_SIGNOFF_FLAGS ?=
 HANDOFF_1_0 := $(BUILD)/handoff_1.0
@@ -268,9 +268,9 @@ signoff:
 	FINAL_DB=$(BUILD)/6_final.odb SLOW_SPEF=$(HANDOFF_1_0)/pws_slow.spef FAST_SPEF=$(HANDOFF_1_0)/pws_fast.spef \
 	  CHECK_LOGS=$(LOGS)/checks_1.0 bash flow/checks/run.sh > $(LOGS)/checks_1.0.log 2>&1 || count "checks 1.0"; \
 	cat $(LOGS)/checks_1.0.log; \
-	for view in pws.lef pws_pins.txt; do \
-	  cmp $(HANDOFF_1_0)/$$view $(HANDOFF)/$$view && echo "$$view of 1.1 equals that of 1.0" || count "$$view of 1.1 and 1.0"; \
-	done; \
+	$${PYTHON_EXE:-python3} flow/checks/lef_compare.py $(HANDOFF_1_0)/pws.lef $(HANDOFF)/pws.lef || count "pws.lef of 1.1 and 1.0"; \
+	cmp $(HANDOFF_1_0)/pws_pins.txt $(HANDOFF)/pws_pins.txt && echo "pws_pins.txt of 1.1 equals that of 1.0" \
+	  || count "pws_pins.txt of 1.1 and 1.0"; \
 	SCAN_WORK=$(CURDIR)/build/scan/1.0 SCAN_JOBS=3 bash tb/scan/run.sh $(BUILD)/6_final.v > $(LOGS)/scan_1.0.log 2>&1 \
 	  || count "scan 1.0"; \
 	tail -n 20 $(LOGS)/scan_1.0.log; \

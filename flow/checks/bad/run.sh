@@ -82,5 +82,24 @@ else
   caught=$((caught + 1))
 fi
 
+# the abstract comparison on a pin moved by 8 nm and on an implant obstruction short of the die
+lef() {
+  printf 'MACRO pws\n  SIZE 10 BY 8 ;\n  PIN a\n    PORT\n      LAYER M4 ;\n        RECT  %s 1 0.1 1.2 ;\n    END\n  END a\n' "$1"
+  printf '  OBS\n    LAYER LVTN ;\n     RECT  0 0 10 8 ;\n    LAYER %s ;\n     RECT  0 0 %s 8 ;\n  END\nEND pws\n' "$2" "$3"
+}
+lef 0 M4 10 > $bad/abstract_old.lef
+lef 0.008 M4 10 > $bad/abstract_moved_pin.lef
+lef 0 RVTN 9 > $bad/abstract_short_implant.lef
+for planted in moved_pin short_implant; do
+  echo "abstract with a $planted"
+  if python3 $checks/lef_compare.py $bad/abstract_old.lef $bad/abstract_$planted.lef > $bad/lef_compare_$planted.log 2>&1; then
+    echo "  missed: the comparison passed"
+    missed=$((missed + 1))
+  else
+    grep '^FAIL' $bad/lef_compare_$planted.log | sed 's/^/  /'
+    caught=$((caught + 1))
+  fi
+done
+
 echo "$caught bad inputs caught, $missed missed"
 [ $missed -eq 0 ]
