@@ -135,6 +135,15 @@ fakeregfile macros' abstract, typical-only views, so they are estimates.
      - 0
      - 0 router violations (1.0 wires kept)
      - 118,892 swaps, no cell moved
+   * - r14
+     - 66e8ede
+     - release run of 1.1: ``make signoff`` from an empty build folder, 1.0 rebuilt (r12's figures) and the leakage swaps on it; 1.0 SIGNOFF PASS, 1.1 SIGNOFF FAIL (setup goal +10 ps missed), byte comparison of the abstracts failed; ``make release`` not run
+     - +7.6 (1.1 sign-off, SS; goal +10 missed), 1.0 +0.071
+     - 0
+     - +9.9 (1.1, FF), 1.0 +3.4
+     - 0
+     - 0 router violations (1.0 wires kept)
+     - 118,960 swaps, no cell moved
 
 Records: r01 First synthesis at WINDOW_DEPTH 4, r02 Synthesis and floorplan at
 WINDOW_DEPTH 2, r03 Placement with timing repair at WINDOW_DEPTH 2, r04
@@ -143,7 +152,7 @@ trees, r06 Global routing, r07 Detailed routing stopped by the kernel for
 memory, r08 Setup repair by threshold swaps, trial on the clock-tree
 database, r09 Routed block and the whole sign-off run, r10 Engineering change on the
 routed block, trial, r11 Closure rerun from global placement, r12 Release
-1.0, r13 Leakage swaps on the release 1.0 database. From r05 on, timing is with propagated clocks.
+1.0, r13 Leakage swaps on the release 1.0 database, r14 Release run of 1.1. From r05 on, timing is with propagated clocks.
 
 From r09 on, timing is from sign-off's own extraction and run; the
 register files' paths still rest on their typical-only views.

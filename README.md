@@ -10,48 +10,50 @@ SRAM macros (16 `fakeregfile_64x64` grouping-table ways and 8
 
 ![Placed block of the release run r12, coloured by unit: ingress (blue, north), allocator (orange), request crossbar (green), banks (purple), completion crossbar (pink), selector (red), walker interface (brown), AXI registers (grey, west), counters (olive), port buffers and top-level cells (cyan); the 24 register files are outlined](runs/placed.png)
 
-Release 1.1 is release 1.0 with the threshold flavour of 118,892 standard
+Release 1.1 is release 1.0 with the threshold flavour of 118,960 standard
 cells changed on the routed database, an engineering change that moves no
-cell and changes no wire (`make leakage`, run record r13 Leakage swaps on the
-release 1.0 database). It gives setup 11 ps of margin at SS, hold at least
-10.8 ps at every corner, and cuts the standard cells' leakage by about three
-quarters. Release 1.0 stays signed off (release run r12). Release 1.1 is not
-signed off as a release yet. On the r13 build its sign-off read SIGNOFF PASS
-(`signoff run signoff/pws_leakage.toml --record`, 28 passed, every goal of
-the change met), and release 1.0 on the same build read SIGNOFF PASS too,
-but the release run, `make signoff` and `make release` from an empty build
-folder, has not run.
+cell and changes no wire (`make leakage`; run record r13 Leakage swaps on
+the release 1.0 database describes the stage). It cuts the standard cells'
+leakage by 77.5% and raises hold to at least 9.9 ps at every corner. Release
+1.0 stays signed off (release run r12). Release 1.1 is not signed off: in
+its release run r14, `make signoff` on a fresh clone of commit 66e8ede with
+an empty build folder read SIGNOFF PASS for `pws` (1.0) and SIGNOFF FAIL for
+`pws_leakage` (1.1), whose setup margin at SS came out at +7.6 ps against
+its goal of +10 ps, on an input port, while the swap stage had read
++12.2 ps. The recipe also counted a failed byte comparison of the two
+abstracts (run record r14 Release run of 1.1). `make release` has not run.
+The r13 build of 1.1 passed every goal (+11.3 ps), but not in a release run.
 
 ## Targets
 
-Release 1.1 figures are from the sign-off command on the r13 build
-(`signoff run signoff/pws_leakage.toml --record`, commit 16f119b, whose
-release 1.0 database is a rebuild of r12's flow from 76d517e), and 1.0
-figures from the release run r12 (sign-off on commit 5c32df7, flow from
-6afc558) unless marked r13.
+Release 1.1 figures are from the release run r14 (`make signoff` on
+commit 66e8ede from an empty build folder, run record r14 Release run of
+1.1), and 1.0 figures from the release run r12 (sign-off on commit 5c32df7,
+flow from 6afc558), which the 1.0 sign-off of r14 repeated to the reported
+digit; r13 marks figures of the r13 build.
 
-| Target | Specification | Release 1.1 (r13) | Release 1.0 (r12) |
+| Target | Specification | Release 1.1 (r14) | Release 1.0 (r12, r14) |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | setup WNS func +11.3 ps at SS, +187.8 at TT, +283.2 at FF; shift +4.87 ns at SS | +0.071 ps at SS, +205.4 at TT, +291.0 at FF; shift +4.80 ns (r13 rebuild: +0.2 ps at SS) |
-| Setup margin of release 1.1 | at least +10 ps at SS, func | +11.3 ps, input port `tlb_req_data[230]` to an ingress register | not a 1.0 target |
-| Hold, every corner | not negative; 1.1 at least +5 ps | both modes: +26.5 ps at SS, +17.5 at TT, +10.8 at FF (bank register, no register file) | +8.7 at SS, +9.3 at TT, +3.4 at FF on a register-file input (estimate); r13 rebuild +4.0 at FF |
-| Standard-cell leakage at SS, workload | 1.1 at least 40% below 1.0 | 0.691 mW, 77.4% below 1.0 (sign-off power check; `flow/checks/power_split.py`), estimate | 3.063 mW (r13 rebuild, estimate) |
+| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | setup WNS func +7.6 ps at SS, +186.7 at TT, +281.4 at FF; shift +4.80 ns at SS | +0.071 ps at SS, +205.4 at TT, +291.0 at FF; shift +4.80 ns (r13 rebuild: +0.2 ps at SS) |
+| Setup margin of release 1.1 | at least +10 ps at SS, func | missed: +7.6 ps, input port `tlb_req_data[293]` to an ingress register (swap stage +12.2 ps; r13 +11.3 ps, met) | not a 1.0 target |
+| Hold, every corner | not negative; 1.1 at least +5 ps | both modes: +25.7 ps at SS, +15.4 at TT, +9.9 at FF (allocator register, no register file) | +8.7 at SS, +9.3 at TT, +3.4 at FF on a register-file input (estimate); r13 rebuild +4.0 at FF |
+| Standard-cell leakage at SS, workload | 1.1 at least 40% below 1.0 | 0.688 mW, 77.5% below 1.0 (sign-off power check), estimate | 3.061 mW (r14, estimate) |
 | Power at SS, workload | 1.1 below 1.0's 215.3 mW | 209.7 mW, 168.0 mW of it in the register files (estimate) | 215.3 mW, 168.0 mW of it in the register files (estimate) |
-| Threshold flavours | SLVT at most 35% of cells | SLVT 2.6%, LVT 8.0%, RVT 89.3% of 131,959 standard cells (swap stage) | SLVT 18.9%, LVT 81.1%, RVT 0 |
+| Threshold flavours | SLVT at most 35% of cells | SLVT 2.6%, LVT 8.0%, RVT 89.4% of 131,955 standard cells (own check) | SLVT 18.9%, LVT 81.1%, RVT 0 |
 | Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | electrical check passes | 0 pins over (worst slew 299 ps against 320 at SS, worst load 17.3 fF against 23.0), 0 ports without a buffer |
-| Clock slew and port skew | 60 ps at TT; port registers within 5% or 30 ps | 53.3 ps at TT; port skew clk 37.2 ps (limit 55.6), clk_axi 19.0 ps at SS | 53.8 ps at TT; port skew clk 38.2 ps (limit 55.6), clk_axi 18.0 ps at SS |
+| Clock slew and port skew | 60 ps at TT; port registers within 5% or 30 ps | 53.5 ps at TT; port skew 38.1 ps (limit 55.6) at SS | 53.8 ps at TT; port skew clk 38.2 ps (limit 55.6), clk_axi 18.0 ps at SS |
 | Setup / hold uncertainty | 35 ps / 8 ps | as 1.0 (same constraints) | 35 ps / 8 ps, and 155 ps / 128 ps on the crossings for the clk_axi window; the sdc, constrained and exceptions checks pass |
 | Layout unchanged by the change | no cell moved, no wire changed | frozen check against the 1.0 database: logic, placement, pins, pin order, outline, clock tree and every routing and via layer, 26 of 26 items pass | not a 1.0 target |
 | Sustained intake, evenly hashed, 4 requests a line | at least 5 requests a cycle | 5.657 (same RTL) | 5.657, bench `+test=workload` |
 | Request bound, capture to group update | within 6 cycles | same RTL | 4 (update at C4), checked on every request |
 | Walker completion to first requester | within 7 cycles | same RTL | 5, 6 when held, checked on every completion |
-| Standard cells | about 49,000 (plan) | 131,959 at sign-off (r13 rebuild), none added | 114,135 after synthesis, 131,955 placed cells at sign-off |
+| Standard cells | about 49,000 (plan) | 131,955 at sign-off, none added | 114,135 after synthesis, 131,955 placed cells at sign-off |
 | Utilization at the start | 48%, outline 1.2:1 | unchanged | 47.97%, 241.866 x 201.690 um; 52.69% at the end (own check) |
-| Both clock trees at one insertion delay | equal (own check: within 10 ps at each corner) | +1.9 ps at the slow corner, +0.3 ps at the fast corner (own check, r13) | +2.4 ps at the slow corner, +0.8 ps at the fast corner (own check) |
-| Static IR drop | within 3% per rail; 1.1 no worse than 1.0 | VDD 2.519% (15.9 mV), VSS 2.418% (15.2 mV) at SS (estimate), 1.0 rebuild 2.519% and 2.418% | VDD 2.52% (15.9 mV), VSS 2.42% (15.2 mV) at SS (estimate) |
+| Both clock trees at one insertion delay | equal (own check: within 10 ps at each corner) | +2.4 ps at the slow corner, +0.8 ps at the fast corner (own check) | +2.4 ps at the slow corner, +0.8 ps at the fast corner (own check) |
+| Static IR drop | within 3% per rail; 1.1 no worse than 1.0 | 2.519% (15.87 mV) on the worse rail at SS, as 1.0 (estimate) | VDD 2.52% (15.9 mV), VSS 2.42% (15.2 mV) at SS (estimate) |
 | Reserved M7 tracks | no block shape | unchanged wires (frozen check) | 3,963 M7 shapes clear of the 1,260 reserved tracks (own check) |
-| Scan | 16 chains, shift at 100 MHz | the shift simulation passes on the 1.1 netlist, 16 chains (r13) | 16 chains of 1,168 to 1,177 flops, one lockup latch; shift simulation passes |
-| Routing | M2 to M7, reserved M7 tracks free | 1.0's wires kept (frozen check); routing check 0 violations, opens or shorts, 956,566 um; DRC 0 judged markers; LVS passes | 0 router violations, opens or shorts, 956,527 um, 1,506,357 vias; DRC 0 judged markers; LVS passes |
+| Scan | 16 chains, shift at 100 MHz | the shift simulation passes on the 1.1 netlist, 16 chains | 16 chains of 1,168 to 1,177 flops, one lockup latch; shift simulation passes |
+| Routing | M2 to M7, reserved M7 tracks free | 1.0's wires kept (frozen check); routing check 0 violations, opens or shorts, 956,527 um; DRC 0 judged markers; LVS passes | 0 router violations, opens or shorts, 956,527 um, 1,506,357 vias; DRC 0 judged markers; LVS passes |
 | Coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (same RTL and bench) | 29 of 30 and 19 of 20; survivors 28 and 93 proved equivalent (`make survivors`) |
 
@@ -83,29 +85,42 @@ at the port registers, setup and hold repair after the tree and at global
 route, global and detailed routing, the threshold swaps on the routed
 database, fill, the GDS, the hand-off views with their read-back, and the
 release sign-off of 1.0 (run r12), and the leakage swaps of release 1.1
-with their sign-off configuration (run r13). In r13, from an empty build
-folder, release 1.0 took 3 h 35 min to the GDS (detailed routing 1 h 51
-min), the swap stage of 1.1 took 27 minutes, and its application and GDS two.
+with their sign-off configuration (run r13), and `make signoff` of both
+levels from an empty build folder (run r14). In r14 release 1.0 took 3 h 39
+min to the GDS (detailed routing 1 h 53 min), the swap stage of 1.1 took 31
+minutes beside the 1.0 sign-off, and its application and GDS two.
 
 Open:
 
-- Release 1.1 has no release run yet. `make signoff` and `make release`
-  from an empty build folder have not run on it. Run r13 signed off both
-  levels by hand on one build (`signoff run` on each configuration, the
-  1.1 run with `--record`), and the hand-off views of 1.1 were written
-  there. Their read-back stopped before the `shift` mode for lack of memory
-  beside the two sign-off runs, and that part passed when run by hand
-  afterwards (run record r13). `make signoff` itself, with both sign-off
-  runs, the views and the own checks of both levels in one recipe, has not
-  run on the full design.
-- The rebuilt release 1.0 database of r13 is not r12's: the same scripts
-  and thread counts gave 5,986 and 2,468 hold buffers against r12's 5,987
-  and 2,461, and other wire totals. Its sign-off read setup +0.2 ps and hold
-  +4.0 ps at FF.
+- Release 1.1 misses its setup goal in the release run r14: the sign-off
+  read +7.6 ps at SS in the functional mode against +10 ps, on the input
+  port `tlb_req_data[293]` to `u_ingress[5]`, where the swap stage had
+  read +12.2 ps (r13: +11.3 against +12.4, on another input port). A port's
+  budget counts from a reference register near the mean clock arrival
+  (`at_mean_arrival`). The sign-off times one corner a session and picks
+  that register for each corner; the swap stage times three corners in one
+  session, where one register is picked for all three, so its port budgets
+  differ from the sign-off's at SS. This is read from the constraints and
+  the two results; the latency difference was not measured. The miss
+  stands in `tb/pending` (`pws_leakage:goals:setup_slack_func_SS_ns`). The
+  stage has to time the ports as the sign-off does at SS before the release
+  run is repeated.
+- `make signoff` in r14 also counted a failed byte comparison of the 1.0 and
+  1.1 abstracts, which differ by the RVTN and RVTP obstructions that the
+  RVT cells bring. The comparison now sets the implant layers aside and
+  checks that each covers the die (`flow/checks/lef_compare.py`, e6d1707);
+  on the r14 views it passed when run by hand. `make release` has not run.
+- The 1.0 flow does not repeat itself exactly at its fixed thread counts:
+  of three builds from an empty folder, r12 and r14 gave the same database
+  figures and sign-off figures, and r13 another (5,986 and 2,468 hold
+  buffers against 5,987 and 2,461, other wire totals, setup +0.2 ps and
+  hold +4.0 ps at FF). Synthesis and global placement were equal byte for
+  byte in r13 and r14; the first difference is in the mirroring step of
+  detailed placement. Its cause there was not looked for.
 - The detailed router peaks at about 46 to 48 GB on this 47 GB machine (GNU
-  time 48,403,400 kB in r13). Neither its thread count nor the allocator's
-  settings move the peak (run r11), so `make` adds swap before it where
-  memory and swap fall short of 64 GB.
+  time 48,403,400 kB in r13, 47,379,500 kB in r14). Neither its thread
+  count nor the allocator's settings move the peak (run r11), so `make`
+  adds swap before it where memory and swap fall short of 64 GB.
 - The timing models leave the derate off the clock network and hold the
   late clock-to-output only, so the top must time hold on the `pws` outputs
   flat or with 70 ps (SS) and 38 ps (FF) of margin in release 1.1
