@@ -181,26 +181,153 @@ proc leakage {} {
   return [expr {$total * 1e3}]
 }
 
+# port budgets as the sign-off states them
+# The SDC counts each port budget from the clock arrival at one register, the one whose arrival is nearest the mean
+# (at_mean_arrival in the sign-off's SDC helper, which the SDC sources). The sign-off reads the SDC with one corner per
+# session, so each corner has its own register; this session reads it once for three corners and so has one register
+# for all of them, picked before the parasitics are read. A path from an input port takes the reference register's
+# late arrival for setup and its early arrival for hold, and two registers of equal mean arrival differ in these by
+# several ps: on the release 1.1 database of run r14 the path from tlb_req_data[293] had 13.2 ps of setup slack at
+# the slow corner in a session like this one and 7.6 ps at the sign-off, 5.5 ps apart, which is the difference of
+# the two registers' late arrivals. port_offsets holds, for each corner and clock, the sign-off register's arrival less this session's
+# register's, as the helper measures them on the present cells; port_correction applies it to a path from an input
+# port where it lowers the slack, and never where it would raise it. Paths to output ports are not corrected, and
+# check_output_ports stops the stage where their slack comes within the largest offset of a target.
+set port_offsets {}
+proc update_port_offsets {label} {
+  set started [clock seconds]
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  set offsets {}
+  set lines {}
+  set names [lsort [array names ::clock_arrival::chosen]]
+  if {[llength $names] == 0} {
+    error "the SDC named no reference register for the port budgets"
+  }
+  foreach key $names {
+    if {![regexp {^([^,]+),(.+)$} $key -> clock reference] || ![dict exists $all $clock]} {
+      error "no register latencies of the clock of the reference register $key"
+    }
+    set own [lindex [[sta::find_pin $reference] vertices] 0]
+    set pins [dict get $all $clock]
+    set means {}
+    foreach corner $::corners {
+      set values [lmap {pin times} $pins {dict get $times $corner}]
+      dict set means $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    # the helper's ranking, one corner at a time: the rising arrival nearest the mean, ties to the first name
+    set rising {}
+    dict for {pin times} $pins {
+      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {[dict exists $arrivals $clock]} {
+        dict set rising $pin [dict get $arrivals $clock]
+      }
+    }
+    foreach corner $::corners {
+      set ranked [lmap {pin times} $rising {
+        list [expr {abs([dict get $times $corner] - [dict get $means $corner])}] [sta::get_full_name $pin] $pin
+      }]
+      lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off pick_name pick
+      set pick [lindex [$pick vertices] 0]
+      foreach side {max min} {
+        set key [list $clock $corner rise]
+        set theirs [::clock_arrival::edges $pick rise $side]
+        set ours [::clock_arrival::edges $own rise $side]
+        if {![dict exists $theirs $key] || ![dict exists $ours $key]} {
+          error "no $side arrival of $clock at the $corner corner at $pick_name or $reference"
+        }
+        dict set offsets $corner $clock $side [sta::time_sta_ui [expr {[dict get $theirs $key] - [dict get $ours $key]}]]
+      }
+      lappend lines [format "  %s %s: sign-off register %s, this session's %s, late %+.2f ps, early %+.2f ps" $clock $corner \
+        $pick_name $reference [dict get $offsets $corner $clock max] [dict get $offsets $corner $clock min]]
+    }
+  }
+  set ::port_offsets $offsets
+  puts "port budgets, $label ([expr {[clock seconds] - $started}] s):\n[join $lines \n]"
+  set ::port_lines $lines
+}
+
+# the change to a path's slack where it starts at an input port, zero or less
+proc port_correction {path type corner} {
+  set start [get_property $path startpoint]
+  if {![$start is_top_level_port]} {
+    return 0.0
+  }
+  set clock [get_property $path startpoint_clock]
+  if {$clock in {NULL {}} || ![dict exists $::port_offsets $corner [sta::get_name $clock] $type]} {
+    return 0.0
+  }
+  set offset [dict get $::port_offsets $corner [sta::get_name $clock] $type]
+  return [expr {min(0.0, $type eq "max" ? -$offset : $offset)}]
+}
+
+# the largest lowering of an input port path's slack at the corner
+proc port_margin {type corner} {
+  set margin 0.0
+  dict for {clock sides} [dict get $::port_offsets $corner] {
+    set offset [dict get $sides $type]
+    set margin [expr {max($margin, $type eq "max" ? $offset : -$offset)}]
+  }
+  return $margin
+}
+
+# worst slack at the corner, the input port paths as the sign-off states them
+proc stated_worst_slack {type corner} {
+  set worst [sta::worst_slack -corner $corner -$type]
+  foreach path [find_timing_paths -path_delay $type -corner $corner -from [all_inputs -no_clocks] -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max [expr {$worst + [port_margin $type $corner]}]] {
+    set worst [expr {min($worst, [get_property $path slack] + [port_correction $path $type $corner])}]
+  }
+  return $worst
+}
+
+# The output port paths keep this session's register; the stage stops where that could hide a miss.
+proc check_output_ports {} {
+  foreach corner $::corners {
+    foreach type {max min} target [list $::setup_target $::hold_target] {
+      set largest 0.0
+      dict for {clock sides} [dict get $::port_offsets $corner] {
+        set largest [expr {max($largest, abs([dict get $sides $type]))}]
+      }
+      foreach path [find_timing_paths -path_delay $type -corner $corner -to [all_outputs] -group_path_count 1 \
+                      -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {$slack < $target + $largest} {
+          error [format "%s slack %.1f ps at the %s corner on output port %s is within %.1f ps of the target, the offset of the port budgets' reference registers, which output ports are not corrected for" \
+            [expr {$type eq "max" ? "setup" : "hold"}] $slack $corner [get_full_name [get_property $path endpoint]] $largest]
+        }
+      }
+    }
+  }
+}
+
 proc figures {} {
   set result [share]
   foreach corner $::corners {
-    dict set result setup_$corner [sta::worst_slack -corner $corner -max]
-    dict set result hold_$corner [sta::worst_slack -corner $corner -min]
+    dict set result setup_$corner [stated_worst_slack max $corner]
+    dict set result hold_$corner [stated_worst_slack min $corner]
   }
   dict set result leakage [leakage]
   return $result
 }
 
-# {endpoint path} of every endpoint under the given slack, one path each, sorted by endpoint
+# {endpoint slack cells} of every endpoint under the given slack, sorted by endpoint: its worst path, with the slack
+# of a path from an input port corrected by port_correction, and the candidate cells on that path (path_cells). The
+# worst path from an input port to each endpoint is searched too, since the correction may make it the worst. Each
+# path is read out before the next search, which may free it.
 proc failing_paths {type corner limit} {
   set found {}
-  foreach path [find_timing_paths -path_delay $type -corner $corner -group_path_count 1000000 -endpoint_path_count 1 \
-                  -slack_max $limit] {
-    if {[get_property $path slack] < $limit} {
-      lappend found [list [get_full_name [get_property $path endpoint]] $path]
+  foreach search [list {} [list -from [all_inputs -no_clocks]]] \
+          slack_max [list $limit [expr {$limit + [port_margin $type $corner]}]] {
+    foreach path [find_timing_paths -path_delay $type -corner $corner -group_path_count 1000000 -endpoint_path_count 1 \
+                    -slack_max $slack_max {*}$search] {
+      set slack [expr {[get_property $path slack] + [port_correction $path $type $corner]}]
+      set endpoint [get_full_name [get_property $path endpoint]]
+      if {$slack < $limit && (![dict exists $found $endpoint] || $slack < [lindex [dict get $found $endpoint] 0])} {
+        dict set found $endpoint [list $slack [path_cells $path]]
+      }
     }
   }
-  return [lsort -index 0 $found]
+  return [lsort -index 0 [lmap {endpoint entry} $found {list $endpoint {*}$entry}]]
 }
 
 # {name instance stage_delay} of each candidate cell on the path, the launching register included
@@ -255,14 +382,13 @@ proc swap {name vt} {
   return 1
 }
 
-# {endpoint slack path} of each hold miss under the target that is new or deeper by more than 0.1 ps
+# {endpoint slack cells} of each hold miss under the target that is new or deeper by more than 0.1 ps
 proc hold_misses {corner} {
   set misses {}
   foreach entry [failing_paths min $corner $::hold_target] {
-    lassign $entry endpoint path
-    set slack [get_property $path slack]
+    lassign $entry endpoint slack cells
     if {![dict exists $::hold_before $corner $endpoint] || $slack < [dict get $::hold_before $corner $endpoint] - 0.1} {
-      lappend misses [list $endpoint $slack $path]
+      lappend misses [list $endpoint $slack $cells]
     }
   }
   return $misses
@@ -277,6 +403,7 @@ proc log_figures {label} {
   return $now
 }
 
+update_port_offsets "before the swaps"
 set before [log_figures before]
 
 # setup
@@ -291,10 +418,10 @@ proc repair_setup {label} {
     }
     set picked {}
     foreach entry $failing {
-      lassign $entry endpoint path
+      lassign $entry endpoint slack cells
       dict incr attempts $endpoint
-      set shortfall [expr {($::setup_target - [get_property $path slack]) * [dict get $attempts $endpoint]}]
-      foreach stage [lsort -real -decreasing -index 2 [path_cells $path]] {
+      set shortfall [expr {($::setup_target - $slack) * [dict get $attempts $endpoint]}]
+      foreach stage [lsort -real -decreasing -index 2 $cells] {
         if {$shortfall <= 0} {
           break
         }
@@ -330,7 +457,7 @@ proc repair_setup {label} {
       set undo {}
       foreach corner $::corners {
         foreach miss [hold_misses $corner] {
-          foreach stage [path_cells [lindex $miss 2]] {
+          foreach stage [lindex $miss 2] {
             set name [lindex $stage 0]
             if {[dict exists $previous $name]} {
               dict set undo $name 1
@@ -360,12 +487,10 @@ proc repair_setup {label} {
 proc repair_hold {} {
   set attempts {}
   for {set round 1} {$round <= 20} {incr round} {
-    # A timing query may free the paths of an earlier search, so each path is read out before any slack is asked.
     set failing {}
     foreach corner $::corners {
       foreach entry [failing_paths min $corner $::hold_target] {
-        lassign $entry endpoint path
-        lappend failing [list $corner $endpoint [get_property $path slack] [path_cells $path]]
+        lappend failing [list $corner {*}$entry]
       }
     }
     if {[llength $failing] == 0} {
@@ -489,10 +614,10 @@ proc recover_leakage {threshold} {
     }
     set undo {}
     foreach entry $failing {
-      lassign $entry endpoint path
+      lassign $entry endpoint slack cells
       dict incr attempts $endpoint
-      set shortfall [expr {($::setup_target - [get_property $path slack]) * [dict get $attempts $endpoint]}]
-      foreach stage [lsort -real -decreasing -index 2 [path_cells $path]] {
+      set shortfall [expr {($::setup_target - $slack) * [dict get $attempts $endpoint]}]
+      foreach stage [lsort -real -decreasing -index 2 $cells] {
         if {$shortfall <= 0} {
           break
         }
@@ -524,8 +649,8 @@ set hold_before {}
 foreach corner $corners {
   dict set hold_before $corner {}
   foreach entry [failing_paths min $corner $hold_target] {
-    lassign $entry endpoint path
-    dict set hold_before $corner $endpoint [get_property $path slack]
+    lassign $entry endpoint slack
+    dict set hold_before $corner $endpoint $slack
   }
 }
 
@@ -535,14 +660,34 @@ repair_hold
 # The rounds end at 80 ps, so that a cell with less setup slack keeps its flavour unless the setup or hold repair
 # takes it.
 set thresholds [expr {[info exists ::env(THRESHOLDS)] ? $::env(THRESHOLDS) : {400 250 160 110 80}}]
+# The offsets are measured again only after these rounds, since a measurement takes about 100 s.
 foreach threshold $thresholds {
   recover_leakage $threshold
 }
+update_port_offsets "final setup"
 repair_setup "final setup"
 repair_hold
+# Swapped registers load the clock trees a little differently, so the sign-off may pick other reference registers
+# on the final cells; the repairs run again until the picks of the final cells leave nothing under a target.
+for {set pass 1} {1} {incr pass} {
+  update_port_offsets "final cells, pass $pass"
+  set now [figures]
+  set short [expr {[dict get $now setup_slow] < $setup_target}]
+  foreach corner $corners {
+    if {[dict get $now hold_$corner] < $hold_target} {
+      set short 1
+    }
+  }
+  if {!$short || $pass == 3} {
+    break
+  }
+  repair_setup "port setup, pass $pass"
+  repair_hold
+}
+check_output_ports
 
 # The SPEF is read again, so that the figures below rest on a fresh annotation of the swapped cells.
-set loop_setup [sta::worst_slack -corner slow -max]
+set loop_setup [stated_worst_slack max slow]
 annotate
 set after [log_figures after]
 if {abs([dict get $after setup_slow] - $loop_setup) > 0.1} {
@@ -571,6 +716,10 @@ close $listing
 set report [open $reports/leakage_swap.rpt w]
 puts $report "threshold-voltage swap for leakage and margin on [file tail $in_db], parasitics: $parasitics"
 puts $report [format "targets: setup %.1f ps at the slow corner, hold %.1f ps at every corner" $setup_target $hold_target]
+puts $report "input port paths: slack as the sign-off states it, with the register it picks at each corner for the port budgets where that is lower"
+foreach line $port_lines {
+  puts $report $line
+}
 puts $report [format "%-36s %10s %10s" "" before after]
 foreach corner $corners {
   puts $report [format "%-36s %10.1f %10.1f" "setup WNS, $corner (ps)" [dict get $before setup_$corner] [dict get $after setup_$corner]]
