@@ -12,18 +12,18 @@ floorplan in the specification.
 
 The figures below are from run r12, the release run, and from the hand-off
 views written from its final database (run record r12 Release 1.0), unless
-they name release 1.1 and runs r13 or r14. The block is signed off at
-release 1.0; release 1.1 failed its setup goal in the release run r14.
+they name release 1.1 and runs r13 to r15. Both releases are signed off;
+the release sign-off of run r15 passed for both levels on one build.
 Figures of timing, IR drop and power that rest on the register files'
 abstract, typical-only views are estimates, and they are marked so.
 
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0 with the threshold flavour of 118,960 standard
-cells changed (release run r14; run record r13 describes the stage): 97,486
-from LVT to RVT, 20,493 from SLVT to RVT, 964 from SLVT to LVT and 17 from
-LVT to SLVT. Every swap is between
+Release 1.1 is release 1.0 with the threshold flavour of 118,953 standard
+cells changed (run r15; run record r13 describes the stage): 97,479 from
+LVT to RVT, 20,493 from SLVT to RVT, 964 from SLVT to LVT and 17 from LVT
+to SLVT. Every swap is between
 masters of the same outline and pins, so no cell moved and no wire, via or
 fill shape changed. The clock-tree cells keep their flavours. For the top
 this means:
@@ -39,7 +39,7 @@ this means:
   sign-off command's
   frozen check compares the 1.1 layout with the 1.0 database on logic,
   placement, pins, pin order, outline, clock tree and every routing and via
-  layer, and passes (r13; r14 below).
+  layer, and passes (r13 to r15).
 - ``pws.v`` and ``pws_pg.v`` name RVT masters (suffix ``_R``) beside LVT and
   SLVT, so a top that reads the netlists must load the kit's RVT libraries
   too.
@@ -51,15 +51,17 @@ this means:
 - Through the 1.1 models, the clock-to-output delays differ from the
   netlist by a median of -20.6 ps at SS (-31.2 to -12.9 ps) and -12.6 ps at
   FF (-17.2 to -9.0 ps), and the late arrival that the models hold is up to
-  69.2 ps above the netlist's early arrival at SS and 36.1 ps at FF (r14;
-  r13 37.3 ps at FF; estimate). A top that times hold on ``pws`` outputs
+  69.2 ps above the netlist's early arrival at SS and 36.1 ps at FF (r14
+  and r15; r13 37.3 ps at FF; estimate). A top that times hold on ``pws`` outputs
   through the 1.1 models therefore carries 70 ps of extra hold margin at SS
   and 38 ps at FF in place of the 59 and 33 ps of release 1.0, and 32 ps of
   setup margin in place of 27.
-- The block's setup margin at SS is +7.6 ps in the functional mode, below
-  the +10 ps that release 1.1 aims for, and its internal hold margin is at
-  least +9.9 ps at every corner (sign-off, r14; r13 +11.3 and +10.8 ps),
-  against +0.071 ps and +3.4 ps in release 1.0. The hold margin covers the
+- The block's setup margin at SS is +12.2 ps in the functional mode, and
+  its internal hold margin is at least +9.9 ps at every corner (sign-off,
+  r15), against +0.071 ps and +3.4 ps in release 1.0. Paths from input
+  ports have at least +12.2 ps at SS as well, counted from the register
+  nearest the mean clock arrival at each corner, as the constraints
+  state. The hold margin covers the
   few picoseconds by which a block's internal hold reads worse when a top
   times both copies flat.
 

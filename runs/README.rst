@@ -144,6 +144,15 @@ fakeregfile macros' abstract, typical-only views, so they are estimates.
      - 0
      - 0 router violations (1.0 wires kept)
      - 118,960 swaps, no cell moved
+   * - r15
+     - fff13df, sign-off at 9a2d5ea
+     - release run of 1.1 on the build folder of r14: the swap stage with the sign-off's port-budget registers, ``make signoff`` (1.0 SIGNOFF PASS, 1.1 failed only on its stale pending row), then ``make release`` (SIGNOFF PASS for both levels, 1 h 29 min)
+     - +12.2 (1.1 sign-off, SS), 1.0 +0.071
+     - 0
+     - +9.9 (1.1, FF), 1.0 +3.4
+     - 0
+     - 0 router violations (1.0 wires kept)
+     - 118,953 swaps, no cell moved
 
 Records: r01 First synthesis at WINDOW_DEPTH 4, r02 Synthesis and floorplan at
 WINDOW_DEPTH 2, r03 Placement with timing repair at WINDOW_DEPTH 2, r04
@@ -152,7 +161,8 @@ trees, r06 Global routing, r07 Detailed routing stopped by the kernel for
 memory, r08 Setup repair by threshold swaps, trial on the clock-tree
 database, r09 Routed block and the whole sign-off run, r10 Engineering change on the
 routed block, trial, r11 Closure rerun from global placement, r12 Release
-1.0, r13 Leakage swaps on the release 1.0 database, r14 Release run of 1.1. From r05 on, timing is with propagated clocks.
+1.0, r13 Leakage swaps on the release 1.0 database, r14 Release run of 1.1, r15
+Release run of 1.1 with the port budgets as the sign-off states them. From r05 on, timing is with propagated clocks.
 
 From r09 on, timing is from sign-off's own extraction and run; the
 register files' paths still rest on their typical-only views.

@@ -10,32 +10,33 @@ SRAM macros (16 `fakeregfile_64x64` grouping-table ways and 8
 
 ![Placed block of the release run r12, coloured by unit: ingress (blue, north), allocator (orange), request crossbar (green), banks (purple), completion crossbar (pink), selector (red), walker interface (brown), AXI registers (grey, west), counters (olive), port buffers and top-level cells (cyan); the 24 register files are outlined](runs/placed.png)
 
-Release 1.1 is release 1.0 with the threshold flavour of 118,960 standard
+Release 1.1 is release 1.0 with the threshold flavour of 118,953 standard
 cells changed on the routed database, an engineering change that moves no
 cell and changes no wire (`make leakage`; run record r13 Leakage swaps on
 the release 1.0 database describes the stage). It cuts the standard cells'
-leakage by 77.5% and raises hold to at least 9.9 ps at every corner. Release
-1.0 stays signed off (release run r12). Release 1.1 is not signed off: in
-its release run r14, `make signoff` on a fresh clone of commit 66e8ede with
-an empty build folder read SIGNOFF PASS for `pws` (1.0) and SIGNOFF FAIL for
-`pws_leakage` (1.1), whose setup margin at SS came out at +7.6 ps against
-its goal of +10 ps, on an input port, while the swap stage had read
-+12.2 ps. The recipe also counted a failed byte comparison of the two
-abstracts (run record r14 Release run of 1.1). `make release` has not run.
-The r13 build of 1.1 passed every goal (+11.3 ps), but not in a release run.
+leakage by 77.5%, raises setup at SS from +0.07 to +12.2 ps and raises hold
+to at least 9.9 ps at every corner. Both releases are signed off. In run r15
+the release sign-off (`make release`) read SIGNOFF PASS for `pws` (1.0) and
+for `pws_leakage` (1.1) on one build. That build was r14's release 1.0,
+built by `make signoff` from an empty folder, with the stages of 1.1 rerun
+by `make signoff` at commit fff13df (run record r15 Release run of 1.1). In
+r14, 1.1 had missed its setup goal with +7.6 ps. The swap stage had counted
+the input-port budgets from another reference register than the one the
+sign-off picks at SS, and now it counts them from the sign-off's.
 
 ## Targets
 
-Release 1.1 figures are from the release run r14 (`make signoff` on
-commit 66e8ede from an empty build folder, run record r14 Release run of
-1.1), and 1.0 figures from the release run r12 (sign-off on commit 5c32df7,
-flow from 6afc558), which the 1.0 sign-off of r14 repeated to the reported
-digit; r13 marks figures of the r13 build.
+Release 1.1 figures are from run r15 (run record r15 Release run of 1.1),
+which reran the stages of 1.1 on the build folder of run r14 with commit
+fff13df and signed off both levels at 9a2d5ea. Release 1.0 figures are from
+the release run r12 (sign-off on commit 5c32df7, flow from 6afc558), which
+the 1.0 sign-offs of r14 and r15 repeated to the reported digit on r14's
+build from an empty folder. r13 marks figures of the r13 build.
 
-| Target | Specification | Release 1.1 (r14) | Release 1.0 (r12, r14) |
+| Target | Specification | Release 1.1 (r15) | Release 1.0 (r12, r14, r15) |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | setup WNS func +7.6 ps at SS, +186.7 at TT, +281.4 at FF; shift +4.80 ns at SS | +0.071 ps at SS, +205.4 at TT, +291.0 at FF; shift +4.80 ns (r13 rebuild: +0.2 ps at SS) |
-| Setup margin of release 1.1 | at least +10 ps at SS, func | missed: +7.6 ps, input port `tlb_req_data[293]` to an ingress register (swap stage +12.2 ps; r13 +11.3 ps, met) | not a 1.0 target |
+| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | setup WNS func +12.2 ps at SS, +187.2 at TT, +281.4 at FF; shift +4.80 ns at SS | +0.071 ps at SS, +205.4 at TT, +291.0 at FF; shift +4.80 ns (r13 rebuild: +0.2 ps at SS) |
+| Setup margin of release 1.1 | at least +10 ps at SS, func | +12.2 ps, `u_axi/age_threshold[7]` to a bank issue register (swap stage +12.2 ps); r14 missed it with +7.6 ps on an input port | not a 1.0 target |
 | Hold, every corner | not negative; 1.1 at least +5 ps | both modes: +25.7 ps at SS, +15.4 at TT, +9.9 at FF (allocator register, no register file) | +8.7 at SS, +9.3 at TT, +3.4 at FF on a register-file input (estimate); r13 rebuild +4.0 at FF |
 | Standard-cell leakage at SS, workload | 1.1 at least 40% below 1.0 | 0.688 mW, 77.5% below 1.0 (sign-off power check), estimate | 3.061 mW (r14, estimate) |
 | Power at SS, workload | 1.1 below 1.0's 215.3 mW | 209.7 mW, 168.0 mW of it in the register files (estimate) | 215.3 mW, 168.0 mW of it in the register files (estimate) |
@@ -86,30 +87,33 @@ route, global and detailed routing, the threshold swaps on the routed
 database, fill, the GDS, the hand-off views with their read-back, and the
 release sign-off of 1.0 (run r12), and the leakage swaps of release 1.1
 with their sign-off configuration (run r13), and `make signoff` of both
-levels from an empty build folder (run r14). In r14 release 1.0 took 3 h 39
-min to the GDS (detailed routing 1 h 53 min), the swap stage of 1.1 took 31
-minutes beside the 1.0 sign-off, and its application and GDS two.
+levels from an empty build folder (run r14), and the release sign-off of
+both levels (run r15). In r14 release 1.0 took 3 h 39 min to the GDS
+(detailed routing 1 h 53 min). In r15 the swap stage of 1.1 took 45 minutes
+beside the 1.0 sign-off, its application and GDS two, and `make signoff`
+2 h 18 min in all.
 
 Open:
 
-- Release 1.1 misses its setup goal in the release run r14: the sign-off
-  read +7.6 ps at SS in the functional mode against +10 ps, on the input
-  port `tlb_req_data[293]` to `u_ingress[5]`, where the swap stage had
-  read +12.2 ps (r13: +11.3 against +12.4, on another input port). A port's
-  budget counts from a reference register near the mean clock arrival
-  (`at_mean_arrival`). The sign-off times one corner a session and picks
-  that register for each corner; the swap stage times three corners in one
-  session, where one register is picked for all three, so its port budgets
-  differ from the sign-off's at SS. This is read from the constraints and
-  the two results; the latency difference was not measured. The miss
-  stands in `tb/pending` (`pws_leakage:goals:setup_slack_func_SS_ns`). The
-  stage has to time the ports as the sign-off does at SS before the release
-  run is repeated.
-- `make signoff` in r14 also counted a failed byte comparison of the 1.0 and
-  1.1 abstracts, which differ by the RVTN and RVTP obstructions that the
-  RVT cells bring. The comparison now sets the implant layers aside and
-  checks that each covers the die (`flow/checks/lef_compare.py`, e6d1707);
-  on the r14 views it passed when run by hand. `make release` has not run.
+- Run r15 reused the build folder of r14, so the release 1.0 database
+  signed off in r15 is r14's build from an empty folder at 66e8ede, and
+  only the stages of 1.1 reran at fff13df. `make signoff` followed by
+  `make release` from an empty build folder at 9a2d5ea has not run. It
+  would take about 5 h 40 min and then the release sign-off.
+- `runs/signoff.csv` holds the 1.1 figures of the record run on the r13
+  build. No `--record` run of 1.1 has been made on the r15 build, whose
+  figures differ slightly (setup +12.2 ps against +11.3 ps, 956,527 um of
+  wire against 956,566 um).
+- The swap stage judges paths from input ports with the reference
+  registers that the sign-off picks, measured on the present cells. Paths
+  to output ports are not corrected. The stage stops if one of them comes
+  within the largest offset of a target (at most 5.5 ps in r15), and in
+  r15 it did not stop.
+- The swap stage's log of r15 shows one wrong figure, a setup WNS of
+  -1505.5 ps at SS after the second hold round, between +12.8 ps before it
+  and +12.9 ps after the next round, with no swap undone for setup in
+  between. Its cause was not found. The final figure is timed twice and
+  agreed with the sign-off.
 - The 1.0 flow does not repeat itself exactly at its fixed thread counts:
   of three builds from an empty folder, r12 and r14 gave the same database
   figures and sign-off figures, and r13 another (5,986 and 2,468 hold
