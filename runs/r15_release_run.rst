@@ -59,7 +59,10 @@ Swap stage
 ----------
 
 The stage ran for 45 min (2,719 s; r14 31 min). Measuring the offsets took
-102 s the first time and 13 to 19 s afterwards.
+102 s the first time and 13 to 19 s afterwards. The stage's comment on
+the leakage rounds still gives about 100 s for each measurement, which
+holds for the first only. It is left as it is, since a change to the stage
+would rerun it and part the committed stage from the signed-off build.
 
 .. code-block:: text
 
@@ -123,8 +126,8 @@ setup miss, which the sign-off refuses once nothing fails under it, so
 commit 9a2d5ea empties ``tb/pending`` (``signoff lock`` passes). Setup in
 the functional mode read +12.2 ps at SS (``u_axi/age_threshold[7]`` to
 ``u_bank[3].u_bank/u_issue/entry_old[6]``, two registers), +187.2 at TT and
-+281.4 at FF, and shift +4.80 ns. The worst input-port path at SS is no
-longer among the worst. Hold read +25.7 ps at SS, +15.4 at TT and +9.9 at
++281.4 at FF, and shift +4.80 ns. The five worst paths of ``clk`` at SS in
+the sign-off's report, down to +14.3 ps, all start at registers. Hold read +25.7 ps at SS, +15.4 at TT and +9.9 at
 FF, power 209.7 mW, standard-cell leakage 0.688 mW (77.5% below 1.0's
 3.061 mW, estimate), IR drop 2.519%, clock slew 53.5 ps at TT and port skew
 38.1 ps.
