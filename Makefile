@@ -16,8 +16,11 @@ export NETLIST
 export LEAKAGE := $(BUILD)/leakage
 export SDC := $(CURDIR)/flow/constraints/flow.sdc
 
-# the platform sets DONT_USE_CELLS with '=', so it is given on the command line
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# the platform sets DONT_USE_CELLS with '=', so it is given on the command line, from the one list of the flow
+DONT_USE := $(shell tclsh flow/scripts/dont_use.tcl synth)
+ifeq ($(DONT_USE),)
+$(error flow/scripts/dont_use.tcl gave no list for synthesis)
+endif
 # The flow's Makefile builds 1_2_yosys.v and 1_2_yosys.sdc by one rule without grouping, so under make -j it may start
 # synthesis twice at once in one folder, and one run then reads the other's mem.json half written. Its make runs
 # serially (-j 1) whatever the caller's job count.
@@ -29,18 +32,18 @@ CONSTRAINTS := flow/constraints/func.sdc flow/constraints/flow.sdc
 
 # inputs of each stage, whose content decides whether it runs again (synthesis reads only the file list of
 # design.json, whose names and order the checksums of the files carry)
-synth_inputs := $(DESIGN_FILES) flow/config.mk
+synth_inputs := $(DESIGN_FILES) flow/config.mk flow/scripts/dont_use.tcl
 floorplan_inputs := flow/scripts/floorplan.tcl flow/scripts/libraries.tcl
 macros_inputs := flow/scripts/macros.tcl flow/scripts/floorplan_plan.tcl
 pins_inputs := flow/scripts/pins.tcl flow/scripts/floorplan_plan.tcl
 pdn_inputs := flow/scripts/pdn.tcl flow/scripts/floorplan_plan.tcl
-global_place_inputs := flow/scripts/global_place.tcl flow/scripts/port_buffers.tcl flow/scripts/scan_chains.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
-detail_place_inputs := flow/scripts/detail_place.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
+global_place_inputs := flow/scripts/global_place.tcl flow/scripts/dont_use.tcl flow/scripts/port_buffers.tcl flow/scripts/scan_chains.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
+detail_place_inputs := flow/scripts/detail_place.tcl flow/scripts/dont_use.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
 report_inputs := flow/scripts/report_place.tcl $(CONSTRAINTS)
-cts_inputs := flow/scripts/cts.tcl flow/scripts/macro_clocks.tcl flow/scripts/scan_reorder.tcl flow/scripts/clock_balance.tcl \
+cts_inputs := flow/scripts/cts.tcl flow/scripts/dont_use.tcl flow/scripts/macro_clocks.tcl flow/scripts/scan_reorder.tcl flow/scripts/clock_balance.tcl \
   flow/scripts/routing.tcl $(CONSTRAINTS)
-cts_repair_inputs := flow/scripts/cts_repair.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
-global_route_inputs := flow/scripts/global_route.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
+cts_repair_inputs := flow/scripts/cts_repair.tcl flow/scripts/dont_use.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
+global_route_inputs := flow/scripts/global_route.tcl flow/scripts/dont_use.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
 detail_route_inputs := flow/scripts/detail_route.tcl
 eco_inputs := flow/scripts/eco_vt_swap.tcl flow/scripts/eco_apply.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
 finish_inputs := flow/scripts/finish.tcl
@@ -65,7 +68,7 @@ previous_leakage := finish
 previous_leakage_apply := leakage
 previous_leakage_gds := leakage_apply
 
-.PHONY: synth floorplan place cts route eco final leakage handoff signoff release ci-flow ci-floorplan ci ci-function ci-early xprop picture routed-picture model survivors reset-faults clean FORCE
+.PHONY: synth floorplan place cts route eco final leakage handoff census signoff release record ci-flow ci-floorplan ci ci-function ci-early xprop picture routed-picture model survivors reset-faults clean FORCE
 .SECONDEXPANSION:
 
 synth: $(NETLIST)
@@ -279,6 +282,9 @@ signoff:
 	tail -n 20 $(LOGS)/scan_1.1.log; \
 	bash tb/xprop/run.sh > $(LOGS)/xprop.log 2>&1 || count xprop; \
 	tail -n 5 $(LOGS)/xprop.log; \
+	$(census_pws) || count "census of pws"; \
+	$(census_leakage) || count "census of pws_leakage"; \
+	grep -h -A 8 "^hold buffers in" $(CENSUS)_pws.rpt $(CENSUS)_pws_leakage.rpt; \
 	wait $$pws_job || count "signoff 1.0"; \
 	tail -n 40 $(LOGS)/signoff.log; \
 	wait $$leakage_job || count "signoff 1.1"; \
@@ -287,21 +293,39 @@ signoff:
 	echo "$$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# release sign-off of both levels on the build of make signoff, side by side. --record is a run of its own, as the
-# sign-off command refuses it beside --release.
+# Release in one command: from an empty build folder, both levels built from the committed files, each signed off
+# with --release, the hand-off views of release 1.1's level (pws_leakage) built and read back, and the own checks,
+# scan and four-state runs and hold-buffer census of both levels, as make signoff runs them. The release sign-off
+# admits no open item and compares the figures with runs/signoff.csv, which make record renews.
 release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+# figures of both levels renewed in runs/signoff.csv, one run after the other, as both rewrite the file and the
+# sign-off refuses --record beside --release
+record:
 	@mkdir -p $(LOGS)
 	@failed=0; \
 	count() { failed=$$((failed + 1)); echo "failed: $$1"; }; \
-	signoff run signoff/pws.toml --release -j 7 --out $(SIGNOFF_OUT)/pws_release > $(LOGS)/release.log 2>&1 & pws_job=$$!; \
-	signoff run signoff/pws_leakage.toml --release -j 7 --out $(SIGNOFF_OUT)/pws_leakage_release \
-	  > $(LOGS)/release_leakage.log 2>&1 & leakage_job=$$!; \
-	wait $$pws_job || count "release 1.0"; \
-	tail -n 40 $(LOGS)/release.log; \
-	wait $$leakage_job || count "release 1.1"; \
-	tail -n 40 $(LOGS)/release_leakage.log; \
+	signoff run signoff/pws.toml --record -j 12 --out $(SIGNOFF_OUT)/pws_record > $(LOGS)/record.log 2>&1 \
+	  || count "record of pws"; \
+	tail -n 20 $(LOGS)/record.log; \
+	signoff run signoff/pws_leakage.toml --record -j 12 --out $(SIGNOFF_OUT)/pws_leakage_record \
+	  > $(LOGS)/record_leakage.log 2>&1 || count "record of pws_leakage"; \
+	tail -n 20 $(LOGS)/record_leakage.log; \
 	echo "$$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# hold-buffer census (flow/scripts/hold_buffers.tcl) of both final databases, by class
+CENSUS := $(REPORTS)/hold_buffers
+census_pws = DB=$(BUILD)/6_final.odb OUT=$(CENSUS)_pws.rpt $(CHECK) flow/scripts/hold_buffers.tcl \
+  > $(LOGS)/census_pws.log 2>&1
+census_leakage = DB=$(LEAKAGE)/6_final.odb OUT=$(CENSUS)_pws_leakage.rpt $(CHECK) flow/scripts/hold_buffers.tcl \
+  > $(LOGS)/census_pws_leakage.log 2>&1
+census: $(LEAKAGE)/6_final.gds
+	$(census_pws) || (tail -n 20 $(LOGS)/census_pws.log; exit 1)
+	$(census_leakage) || (tail -n 20 $(LOGS)/census_pws_leakage.log; exit 1)
+	cat $(CENSUS)_pws.rpt
+	grep -A 8 "^hold buffers in" $(CENSUS)_pws_leakage.rpt
 
 # layout picture of the placed design for the README
 picture: $(BUILD)/placed.odb

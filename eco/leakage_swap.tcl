@@ -191,8 +191,9 @@ proc leakage {} {
 # the slow corner in a session like this one and 7.6 ps at the sign-off, 5.5 ps apart, which is the difference of
 # the two registers' late arrivals. port_offsets holds, for each corner and clock, the sign-off register's arrival less this session's
 # register's, as the helper measures them on the present cells; port_correction applies it to a path from an input
-# port where it lowers the slack, and never where it would raise it. Paths to output ports are not corrected, and
-# check_output_ports stops the stage where their slack comes within the largest offset of a target.
+# port or to an output port where it lowers the slack, and never where it would raise it. An output port's budget
+# takes the reference register's arrival as its capture edge: the early arrival for setup and the late one for hold,
+# the reverse of an input port.
 set port_offsets {}
 proc update_port_offsets {label} {
   set started [clock seconds]
@@ -246,58 +247,52 @@ proc update_port_offsets {label} {
   set ::port_lines $lines
 }
 
-# the change to a path's slack where it starts at an input port, zero or less
+# the change to a path's slack where it starts at an input port or ends at an output port, zero or less
+# An input port launches at the reference's late arrival for setup and its early one for hold; an output port
+# captures at the early arrival for setup and the late one for hold. A path between two ports takes both.
 proc port_correction {path type corner} {
-  set start [get_property $path startpoint]
-  if {![$start is_top_level_port]} {
-    return 0.0
-  }
-  set clock [get_property $path startpoint_clock]
-  if {$clock in {NULL {}} || ![dict exists $::port_offsets $corner [sta::get_name $clock] $type]} {
-    return 0.0
-  }
-  set offset [dict get $::port_offsets $corner [sta::get_name $clock] $type]
-  return [expr {min(0.0, $type eq "max" ? -$offset : $offset)}]
-}
-
-# the largest lowering of an input port path's slack at the corner
-proc port_margin {type corner} {
-  set margin 0.0
-  dict for {clock sides} [dict get $::port_offsets $corner] {
-    set offset [dict get $sides $type]
-    set margin [expr {max($margin, $type eq "max" ? $offset : -$offset)}]
-  }
-  return $margin
-}
-
-# worst slack at the corner, the input port paths as the sign-off states them
-proc stated_worst_slack {type corner} {
-  set worst [sta::worst_slack -corner $corner -$type]
-  foreach path [find_timing_paths -path_delay $type -corner $corner -from [all_inputs -no_clocks] -group_path_count 1000 \
-                  -endpoint_path_count 1 -slack_max [expr {$worst + [port_margin $type $corner]}]] {
-    set worst [expr {min($worst, [get_property $path slack] + [port_correction $path $type $corner])}]
-  }
-  return $worst
-}
-
-# The output port paths keep this session's register; the stage stops where that could hide a miss.
-proc check_output_ports {} {
-  foreach corner $::corners {
-    foreach type {max min} target [list $::setup_target $::hold_target] {
-      set largest 0.0
-      dict for {clock sides} [dict get $::port_offsets $corner] {
-        set largest [expr {max($largest, abs([dict get $sides $type]))}]
-      }
-      foreach path [find_timing_paths -path_delay $type -corner $corner -to [all_outputs] -group_path_count 1 \
-                      -endpoint_path_count 1] {
-        set slack [get_property $path slack]
-        if {$slack < $target + $largest} {
-          error [format "%s slack %.1f ps at the %s corner on output port %s is within %.1f ps of the target, the offset of the port budgets' reference registers, which output ports are not corrected for" \
-            [expr {$type eq "max" ? "setup" : "hold"}] $slack $corner [get_full_name [get_property $path endpoint]] $largest]
-        }
-      }
+  set other [expr {$type eq "max" ? "min" : "max"}]
+  set correction 0.0
+  if {[[get_property $path startpoint] is_top_level_port]} {
+    set clock [get_property $path startpoint_clock]
+    if {$clock ni {NULL {}} && [dict exists $::port_offsets $corner [sta::get_name $clock] $type]} {
+      set offset [dict get $::port_offsets $corner [sta::get_name $clock] $type]
+      set correction [expr {$correction + ($type eq "max" ? -$offset : $offset)}]
     }
   }
+  if {[[get_property $path endpoint] is_top_level_port]} {
+    set clock [get_property $path endpoint_clock]
+    if {$clock ni {NULL {}} && [dict exists $::port_offsets $corner [sta::get_name $clock] $other]} {
+      set offset [dict get $::port_offsets $corner [sta::get_name $clock] $other]
+      set correction [expr {$correction + ($type eq "max" ? $offset : -$offset)}]
+    }
+  }
+  return [expr {min(0.0, $correction)}]
+}
+
+# the largest lowering of a port path's slack at the corner
+proc port_margin {type corner} {
+  set other [expr {$type eq "max" ? "min" : "max"}]
+  set input 0.0
+  set output 0.0
+  dict for {clock sides} [dict get $::port_offsets $corner] {
+    set input [expr {max($input, $type eq "max" ? [dict get $sides $type] : -[dict get $sides $type])}]
+    set output [expr {max($output, $type eq "max" ? -[dict get $sides $other] : [dict get $sides $other])}]
+  }
+  return [expr {$input + $output}]
+}
+
+# worst slack at the corner, the port paths as the sign-off states them
+proc stated_worst_slack {type corner} {
+  set worst [sta::worst_slack -corner $corner -$type]
+  set slack_max [expr {$worst + [port_margin $type $corner]}]
+  foreach search [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]] {
+    foreach path [find_timing_paths -path_delay $type -corner $corner {*}$search -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max $slack_max] {
+      set worst [expr {min($worst, [get_property $path slack] + [port_correction $path $type $corner])}]
+    }
+  }
+  return $worst
 }
 
 proc figures {} {
@@ -311,13 +306,14 @@ proc figures {} {
 }
 
 # {endpoint slack cells} of every endpoint under the given slack, sorted by endpoint: its worst path, with the slack
-# of a path from an input port corrected by port_correction, and the candidate cells on that path (path_cells). The
-# worst path from an input port to each endpoint is searched too, since the correction may make it the worst. Each
-# path is read out before the next search, which may free it.
+# of a path from an input port or to an output port corrected by port_correction, and the candidate cells on that
+# path (path_cells). The worst path from an input port to each endpoint, and into each output port, is searched too,
+# since the correction may make it the worst. Each path is read out before the next search, which may free it.
 proc failing_paths {type corner limit} {
   set found {}
-  foreach search [list {} [list -from [all_inputs -no_clocks]]] \
-          slack_max [list $limit [expr {$limit + [port_margin $type $corner]}]] {
+  set port_limit [expr {$limit + [port_margin $type $corner]}]
+  foreach search [list {} [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]] \
+          slack_max [list $limit $port_limit $port_limit] {
     foreach path [find_timing_paths -path_delay $type -corner $corner -group_path_count 1000000 -endpoint_path_count 1 \
                     -slack_max $slack_max {*}$search] {
       set slack [expr {[get_property $path slack] + [port_correction $path $type $corner]}]
@@ -396,6 +392,24 @@ proc hold_misses {corner} {
 
 proc log_figures {label} {
   set now [figures]
+  # In run r15 one reading after a hold round gave setup WNS -1505.5 ps at the slow corner, and the next reading gave
+  # +12.9 ps with no setup repair between. A reading far below any that the database allows is shown in full with
+  # its worst paths, and read again, so that its cause is in the log.
+  if {[dict get $now setup_slow] < -100.0} {
+    puts [format "note: setup WNS %.1f ps at the slow corner after %s; the worst paths as read now:" \
+      [dict get $now setup_slow] $label]
+    puts [format "  sta::worst_slack %.1f ps" [sta::worst_slack -corner slow -max]]
+    foreach search [list {} [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]] {
+      foreach path [find_timing_paths -path_delay max -corner slow {*}$search -group_path_count 3 -endpoint_path_count 1] {
+        puts [format "  %s: %s to %s, slack %.1f ps, correction %.1f ps" [expr {$search eq {} ? "all" : [lindex $search 0]}] \
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+          [get_property $path slack] [port_correction $path max slow]]
+      }
+    }
+    report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
+    set now [figures]
+    puts [format "note: read again, setup WNS %.1f ps at the slow corner" [dict get $now setup_slow]]
+  }
   puts [format "%s: setup WNS slow %.1f ps, hold WNS slow %.1f typical %.1f fast %.1f ps, leakage %.3f mW, SLVT %d LVT %d RVT %d, %d swaps, %d s" \
     $label [dict get $now setup_slow] [dict get $now hold_slow] [dict get $now hold_typical] [dict get $now hold_fast] \
     [dict get $now leakage] [dict get $now SL] [dict get $now L] [dict get $now R] [dict size $::swapped] \
@@ -684,8 +698,6 @@ for {set pass 1} {1} {incr pass} {
   repair_setup "port setup, pass $pass"
   repair_hold
 }
-check_output_ports
-
 # The SPEF is read again, so that the figures below rest on a fresh annotation of the swapped cells.
 set loop_setup [stated_worst_slack max slow]
 annotate
@@ -716,7 +728,7 @@ close $listing
 set report [open $reports/leakage_swap.rpt w]
 puts $report "threshold-voltage swap for leakage and margin on [file tail $in_db], parasitics: $parasitics"
 puts $report [format "targets: setup %.1f ps at the slow corner, hold %.1f ps at every corner" $setup_target $hold_target]
-puts $report "input port paths: slack as the sign-off states it, with the register it picks at each corner for the port budgets where that is lower"
+puts $report "port paths: slack as the sign-off states it, with the register it picks at each corner for the port budgets where that is lower"
 foreach line $port_lines {
   puts $report $line
 }

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/scripts/libraries.tcl
 read_db $::env(BUILD)/cts_tree.odb
 source $platform/setRC.tcl
 source $::env(FLOW_DIR)/scripts/routing.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
+source $::env(FLOW_DIR)/scripts/dont_use.tcl
 
 # port budgets follow the built tree, so the constraints are read again with it
 set ::clock_tree_built 1
@@ -26,7 +26,7 @@ report_tns
 report_wns
 
 # hold at both corners
-repair_timing -hold -hold_margin 10 -verbose
+hold_repair -hold_margin 10 -verbose
 
 detailed_placement
 check_placement -verbose

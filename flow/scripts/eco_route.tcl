@@ -8,7 +8,7 @@ source $platform/setRC.tcl
 source $::env(FLOW_DIR)/scripts/routing.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
+source $::env(FLOW_DIR)/scripts/dont_use.tcl
 
 # The parasitics are those extracted after the threshold swaps. A net that the repairs below create carries none,
 # so the repairs see it without wire and the routed result is timed again at sign-off.
@@ -108,7 +108,7 @@ figures "slew and capacitance"
 
 # Hold is repaired first, while every net still carries its extracted parasitics. A net added later has none, so
 # a port buffer's short nets would read as hold misses that the routed wires do not have.
-repair_timing -hold -hold_margin 5
+hold_repair -hold_margin 5
 figures hold
 
 # setup by sizing and pin swaps, which add no net

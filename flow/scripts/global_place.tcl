@@ -3,7 +3,7 @@ read_db $::env(BUILD)/pdn.odb
 source $platform/setRC.tcl
 source $::env(FLOW_DIR)/scripts/routing.tcl
 read_sdc $::env(SDC)
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
+source $::env(FLOW_DIR)/scripts/dont_use.tcl
 
 # port buffers, the scan ports once their chains are stitched
 set port_buffer_skip scan_*

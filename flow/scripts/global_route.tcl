@@ -4,7 +4,7 @@ source $platform/setRC.tcl
 source $::env(FLOW_DIR)/scripts/routing.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
+source $::env(FLOW_DIR)/scripts/dont_use.tcl
 
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS)/congestion.rpt -verbose
@@ -29,7 +29,7 @@ repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
 set sta_crpr_enabled 1
 set_cmd_units -time ps
 set_clock_uncertainty -hold [expr {128 + 20}] -from [get_clocks clk] -to [get_clocks clk_axi]
-repair_timing -hold -hold_margin 15 -verbose
+hold_repair -hold_margin 15 -verbose
 set_clock_uncertainty -hold 128 -from [get_clocks clk] -to [get_clocks clk_axi]
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental

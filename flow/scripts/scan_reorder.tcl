@@ -1,9 +1,15 @@
-# The chains were stitched by place before the tree, so neighbours on a chain often hang on leaves far apart in
-# the tree, and each such shift path then needs hold buffers (about 11,000 in a trial). Each chain keeps its flops
-# but takes them leaf by leaf, in the order in which the old chain first reached each leaf. The lockup latch and
-# the clk_axi flops behind it stay at the chain's end. Buffers that the placement's hold repair put on the old shift
-# paths are removed.
+# Scan chains ordered again once the tree is built
+# The chains were stitched by place before the tree, so neighbours on a chain often hang on leaves far apart in the
+# tree, and each such shift path needs hold buffers: in run r13, 2,037 of the 2,072 scan inputs that carried hold
+# buffers were fed by a flop on another leaf. Here the core flops of all chains are taken in the order in which a
+# depth-first walk of the clk tree reaches them: every leaf's flops stand together, and one leaf follows another
+# under the same branch, whose arrivals differ least. At each branch the walk takes next the child nearest to the
+# last flop taken, and within a leaf the flop nearest to the last one, so the chain stays short. That order is cut
+# into 16 chains of balanced length. The chain that ends in the clk_axi flops keeps its lockup latch and those flops
+# at its end, and each cut goes to the chain whose ports lie nearest its flops. Buffers on the old shift paths are
+# removed.
 set block [ord::get_db_block]
+set chain_count 16
 
 proc chain_output {inst} {
   set pin [$inst findITerm QN]
@@ -11,6 +17,10 @@ proc chain_output {inst} {
     set pin [$inst findITerm Q]
   }
   return [$pin getNet]
+}
+
+proc is_scan_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
 }
 
 # the next chain element on a net, through buffers, which are collected for removal
@@ -50,9 +60,23 @@ proc port_buffer {port} {
   return ""
 }
 
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# the old chains: their elements, the nets at their ends, and the tail behind a lockup latch
 set stale_buffers {}
-set moved 0
-for {set chain 0} {$chain < 16} {incr chain} {
+set old_core {}
+set chain_start {}
+set chain_tail_pin {}
+set chain_tail {}
+set chain_port_y {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
   set in_port [$block findBTerm "scan_in\[$chain\]"]
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set in_buffer [port_buffer $in_port]
@@ -69,21 +93,20 @@ for {set chain 0} {$chain < 16} {incr chain} {
     lappend elements $element
     set net [chain_output $element]
   }
-
-  # core flops leaf by leaf, the latch and what follows it unchanged
   set latch [lsearch -glob [lmap element $elements {[$element getMaster] getName}] DLL*]
-  set core [expr {$latch < 0 ? $elements : [lrange $elements 0 [expr {$latch - 1}]]}]
-  set tail [expr {$latch < 0 ? {} : [lrange $elements $latch end]}]
-  set leaves {}
-  foreach flop $core {
-    dict lappend leaves [[$flop findITerm CLK] getNet] $flop
+  if {$latch < 0} {
+    lappend old_core {*}$elements
+    dict set chain_tail $chain {}
+  } else {
+    lappend old_core {*}[lrange $elements 0 [expr {$latch - 1}]]
+    dict set chain_tail $chain [lrange $elements $latch end]
   }
-  set order [concat {*}[dict values $leaves] $tail]
-  if {[llength $order] != [llength $elements]} {
-    error "scan chain $chain lost flops while reordering"
+  foreach element $elements {
+    if {![is_scan_flop $element] && ![string match DLL* [[$element getMaster] getName]]} {
+      error "scan chain $chain holds [$element getName], neither a scan flop nor a lockup latch"
+    }
   }
 
-  # stitch again
   # The port's old net may carry the port's name once the placement's repair has buffered it, and a netlist would
   # then drive the port from two nets of one name, so that net is renamed.
   if {$out_buffer eq ""} {
@@ -94,17 +117,175 @@ for {set chain 0} {$chain < 16} {incr chain} {
   } else {
     set tail_pin [$out_buffer findITerm A]
   }
+  dict set chain_start $chain $start
+  dict set chain_tail_pin $chain $tail_pin
+  set in_y [[[lindex [$in_port getBPins] 0] getBBox] yMin]
+  set out_y [[[lindex [$out_port getBPins] 0] getBBox] yMin]
+  dict set chain_port_y $chain [expr {($in_y + $out_y) / 2}]
+}
+foreach flop $old_core {
+  if {![is_scan_flop $flop]} {
+    error "[$flop getName] stands ahead of a lockup latch but is no scan flop"
+  }
+  set on_chain([$flop getName]) 1
+}
+
+# depth-first walk of the clk tree from its port
+# A buffer, inverter or clock gate on a tree net is a branch, and scan flops are the leaves' loads. Register files,
+# the lockup latch and anything else on a tree net are passed over.
+proc walk {net} {
+  global cursor order walked
+  if {[info exists walked([$net getName])]} {
+    return
+  }
+  set walked([$net getName]) 1
+  set flops {}
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_scan_flop $inst]} {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [info exists ::on_chain([$inst getName])]} {
+        lappend flops $inst
+      }
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} {
+      lappend branches [list $inst [$output getNet]]
+    }
+  }
+  # the leaf's flops, each time the nearest to the last one taken
+  while {[llength $flops] > 0} {
+    set best 0
+    set best_distance -1
+    for {set i 0} {$i < [llength $flops]} {incr i} {
+      set d [distance $cursor [centre [lindex $flops $i]]]
+      if {$best_distance < 0 || $d < $best_distance} {
+        set best $i
+        set best_distance $d
+      }
+    }
+    set flop [lindex $flops $best]
+    lappend order $flop
+    set cursor [centre $flop]
+    set flops [lreplace $flops $best $best]
+  }
+  # the branches, each time the nearest to the last flop taken
+  while {[llength $branches] > 0} {
+    set best 0
+    set best_distance -1
+    for {set i 0} {$i < [llength $branches]} {incr i} {
+      set d [distance $cursor [centre [lindex $branches $i 0]]]
+      if {$best_distance < 0 || $d < $best_distance} {
+        set best $i
+        set best_distance $d
+      }
+    }
+    set branch [lindex $branches $best]
+    set branches [lreplace $branches $best $best]
+    walk [lindex $branch 1]
+  }
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+set order {}
+set clock_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set cursor [list [$clock_pin_box xMin] [$clock_pin_box yMin]]
+walk $clock_net
+if {[llength $order] != [llength $old_core] || [llength [lsort -unique $order]] != [llength $order]} {
+  error "the walk of the clk tree reached [llength $order] chain flops of [llength $old_core]"
+}
+
+# chain lengths, the lockup latch and clk_axi flops counted in, balanced to one element
+set tail_length 0
+set tail_chain -1
+dict for {chain tail} $chain_tail {
+  if {[llength $tail] > 0} {
+    if {$tail_chain >= 0} {
+      error "more than one chain ends behind a lockup latch"
+    }
+    set tail_chain $chain
+    set tail_length [llength $tail]
+  }
+}
+set total [expr {[llength $order] + $tail_length}]
+set base [expr {$total / $chain_count}]
+set extra [expr {$total % $chain_count}]
+
+# cuts of equal length first, to rank them by height against the chains' ports
+proc cut_centres {order sizes} {
+  set centres {}
+  set start 0
+  foreach size $sizes {
+    set sum 0
+    foreach flop [lrange $order $start [expr {$start + $size - 1}]] {
+      incr sum [lindex [centre $flop] 1]
+    }
+    lappend centres [expr {$size > 0 ? $sum / $size : 0}]
+    incr start $size
+  }
+  return $centres
+}
+
+proc rank {values} {
+  set indices {}
+  for {set i 0} {$i < [llength $values]} {incr i} {
+    lappend indices [list $i [lindex $values $i]]
+  }
+  return [lmap pair [lsort -integer -index 1 $indices] {lindex $pair 0}]
+}
+
+set even {}
+for {set i 0} {$i < $chain_count} {incr i} {
+  lappend even [expr {[llength $order] / $chain_count + ($i < [llength $order] % $chain_count ? 1 : 0)}]
+}
+set cut_rank [rank [cut_centres $order $even]]
+set port_rank [rank [dict values $chain_port_y]]
+set chain_ports [dict keys $chain_port_y]
+set cut_chain {}
+foreach cut $cut_rank port $port_rank {
+  dict set cut_chain $cut [lindex $chain_ports $port]
+}
+
+# each chain's length, and the cuts of the order to those lengths
+set sizes {}
+for {set cut 0} {$cut < $chain_count} {incr cut} {
+  set chain [dict get $cut_chain $cut]
+  set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+  if {$chain == $tail_chain} {
+    set length [expr {$length - $tail_length}]
+  }
+  lappend sizes $length
+}
+
+# stitch again
+set start 0
+set lengths {}
+for {set cut 0} {$cut < $chain_count} {incr cut} {
+  set chain [dict get $cut_chain $cut]
+  set size [lindex $sizes $cut]
+  set elements [concat [lrange $order $start [expr {$start + $size - 1}]] [dict get $chain_tail $chain]]
+  incr start $size
+  set tail_pin [dict get $chain_tail_pin $chain]
   $tail_pin disconnect
-  set net $start
-  foreach element $order {
+  set net [dict get $chain_start $chain]
+  set leaves {}
+  foreach element $elements {
     set pin [$element findITerm [expr {[string match DLL* [[$element getMaster] getName]] ? "D" : "SI"}]]
     $pin disconnect
     $pin connect $net
     set net [chain_output $element]
+    dict set leaves [[$element findITerm CLK] getNet] 1
   }
   $tail_pin connect $net
-  incr moved [llength $order]
-  puts "scan chain $chain: [llength $order] elements on [dict size $leaves] leaves"
+  dict set lengths $chain [llength $elements]
+  puts "scan chain $chain: [llength $elements] elements on [dict size $leaves] leaves"
+}
+if {$start != [llength $order]} {
+  error "the chains took $start of [llength $order] flops"
 }
 
 # buffers left driving nothing, last ones of a string first
@@ -129,4 +310,5 @@ while {1} {
   }
   set stale_buffers $kept
 }
-puts "scan chains restitched: $moved elements, $removed stale buffers removed"
+puts "scan chains restitched: [llength $order] core flops in depth-first order of the clk tree, lengths\
+  [lsort -integer -unique [dict values $lengths]], $removed stale buffers removed"
