@@ -38,7 +38,7 @@ macros_inputs := flow/scripts/macros.tcl flow/scripts/floorplan_plan.tcl
 pins_inputs := flow/scripts/pins.tcl flow/scripts/floorplan_plan.tcl
 pdn_inputs := flow/scripts/pdn.tcl flow/scripts/floorplan_plan.tcl
 global_place_inputs := flow/scripts/global_place.tcl flow/scripts/dont_use.tcl flow/scripts/port_buffers.tcl flow/scripts/scan_chains.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
-detail_place_inputs := flow/scripts/detail_place.tcl flow/scripts/dont_use.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
+detail_place_inputs := flow/scripts/detail_place.tcl flow/scripts/dont_use.tcl flow/scripts/mirror.tcl flow/scripts/routing.tcl $(CONSTRAINTS)
 report_inputs := flow/scripts/report_place.tcl $(CONSTRAINTS)
 cts_inputs := flow/scripts/cts.tcl flow/scripts/dont_use.tcl flow/scripts/macro_clocks.tcl flow/scripts/scan_reorder.tcl flow/scripts/clock_balance.tcl \
   flow/scripts/routing.tcl $(CONSTRAINTS)
@@ -104,6 +104,7 @@ $(BUILD)/global_place.odb: $(BUILD)/pdn.odb
 
 $(BUILD)/placed.odb: $(BUILD)/detail_place.md5 $(BUILD)/global_place.odb
 	$(OPENROAD) flow/scripts/detail_place.tcl > $(LOGS)/detail_place.log 2>&1 || (tail -20 $(LOGS)/detail_place.log; exit 1)
+	$(OPENROAD) flow/scripts/mirror.tcl > $(LOGS)/mirror.log 2>&1 || (tail -20 $(LOGS)/mirror.log; exit 1)
 
 $(REPORTS)/place.rpt: $(BUILD)/report.md5 $(BUILD)/placed.odb
 	REPORT_SDC=$(CURDIR)/flow/constraints/func.sdc $(OPENROAD) flow/scripts/report_place.tcl > $(LOGS)/report_place.log 2>&1 \

@@ -16,10 +16,9 @@ estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -skip_buffer_removal
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # new buffers on the supplies
 global_connect
 
-write_db $::env(BUILD)/placed.odb
+write_db $::env(BUILD)/legalized.odb
