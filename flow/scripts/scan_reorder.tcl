@@ -290,7 +290,12 @@ if {$start != [llength $order]} {
 
 # buffers left driving nothing, last ones of a string first
 set removed 0
-set stale_buffers [lsort -unique $stale_buffers]
+# by name, since the order of removal decides which ids later nets take, and a handle's text holds an address
+set by_name {}
+foreach buffer $stale_buffers {
+  dict set by_name [$buffer getName] $buffer
+}
+set stale_buffers [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 while {1} {
   set kept {}
   foreach buffer $stale_buffers {
