@@ -6,8 +6,7 @@ if {![grt::have_routes]} {
   error "the database holds no global routes"
 }
 
-# the layers of the global routes, given to the router as well
-detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $::env(REPORTS)/route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 
 # ASAP7's technology has no antenna rules, so this reports nothing unless the rules change
