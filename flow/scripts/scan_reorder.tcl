@@ -1,13 +1,8 @@
-# Scan chains ordered again once the tree is built
 # The chains were stitched by place before the tree, so neighbours on a chain often hang on leaves far apart in the
 # tree, and each such shift path needs hold buffers: in run r13, 2,037 of the 2,072 scan inputs that carried hold
-# buffers were fed by a flop on another leaf. Here the core flops of all chains are taken in the order in which a
-# depth-first walk of the clk tree reaches them: every leaf's flops stand together, and one leaf follows another
-# under the same branch, whose arrivals differ least. At each branch the walk takes next the child nearest to the
-# last flop taken, and within a leaf the flop nearest to the last one, so the chain stays short. That order is cut
-# into 16 chains of balanced length. The chain that ends in the clk_axi flops keeps its lockup latch and those flops
-# at its end, and each cut goes to the chain whose ports lie nearest its flops. Buffers on the old shift paths are
-# removed.
+# buffers were fed by a flop on another leaf. The core flops are taken again in the order of a depth-first walk of
+# the clk tree and cut into 16 chains of balanced length. The lockup latch and the clk_axi flops stay at the end of
+# their chain, and each cut goes to the chain whose ports lie nearest its flops.
 set block [ord::get_db_block]
 set chain_count 16
 
@@ -130,9 +125,64 @@ foreach flop $old_core {
   set on_chain([$flop getName]) 1
 }
 
+# early clock arrival of each chain flop on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+foreach pin [all_registers -clock clk -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[info exists on_chain([$inst getName])]} {
+    set arrival([$inst getName]) [get_property $pin arrival_min_rise]
+  }
+}
+
+# a tree net's branches: {instance net} of each buffer, inverter or clock gate that it drives
+proc branches_of {net} {
+  set branches {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set output [$inst getFirstOutput]
+    if {![$iterm isOutputSignal] && $output ne "NULL" && [$output getNet] ne "NULL"
+        && [regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} {
+      lappend branches [list $inst [$output getNet]]
+    }
+  }
+  return $branches
+}
+
+# sum and count of the early arrivals of the chain flops below a tree net
+proc subtree_arrival {net} {
+  global arrival subtree_memo
+  set name [$net getName]
+  if {[info exists subtree_memo($name)]} {
+    return $subtree_memo($name)
+  }
+  set subtree_memo($name) {0.0 0}
+  set sum 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [info exists arrival([$inst getName])]} {
+      set sum [expr {$sum + $arrival([$inst getName])}]
+      incr count
+    }
+  }
+  foreach branch [branches_of $net] {
+    lassign [subtree_arrival [lindex $branch 1]] branch_sum branch_count
+    set sum [expr {$sum + $branch_sum}]
+    incr count $branch_count
+  }
+  set subtree_memo($name) [list $sum $count]
+  return $subtree_memo($name)
+}
+
 # depth-first walk of the clk tree from its port
 # A buffer, inverter or clock gate on a tree net is a branch, and scan flops are the leaves' loads. Register files,
-# the lockup latch and anything else on a tree net are passed over.
+# the lockup latch and anything else on a tree net are passed over. A branch's subtrees follow one another from the
+# latest mean clock arrival to the earliest, so that where a chain passes from one leaf to the next, the capturing
+# flop is clocked no later than the launching one wherever the tree allows, which gives the shift path hold margin
+# without a buffer.
 proc walk {net} {
   global cursor order walked
   if {[info exists walked([$net getName])]} {
@@ -140,21 +190,10 @@ proc walk {net} {
   }
   set walked([$net getName]) 1
   set flops {}
-  set branches {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
     set inst [$iterm getInst]
-    if {[is_scan_flop $inst]} {
-      if {[[$iterm getMTerm] getName] eq "CLK" && [info exists ::on_chain([$inst getName])]} {
-        lappend flops $inst
-      }
-      continue
-    }
-    set output [$inst getFirstOutput]
-    if {$output ne "NULL" && [$output getNet] ne "NULL" && [regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} {
-      lappend branches [list $inst [$output getNet]]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [is_scan_flop $inst] && [info exists ::on_chain([$inst getName])]} {
+      lappend flops $inst
     }
   }
   # the leaf's flops, each time the nearest to the last one taken
@@ -173,20 +212,16 @@ proc walk {net} {
     set cursor [centre $flop]
     set flops [lreplace $flops $best $best]
   }
-  # the branches, each time the nearest to the last flop taken
-  while {[llength $branches] > 0} {
-    set best 0
-    set best_distance -1
-    for {set i 0} {$i < [llength $branches]} {incr i} {
-      set d [distance $cursor [centre [lindex $branches $i 0]]]
-      if {$best_distance < 0 || $d < $best_distance} {
-        set best $i
-        set best_distance $d
-      }
+  # the branches, latest mean arrival first
+  set ranked {}
+  foreach branch [branches_of $net] {
+    lassign [subtree_arrival [lindex $branch 1]] sum count
+    if {$count > 0} {
+      lappend ranked [list [lindex $branch 1] [expr {$sum / $count}]]
     }
-    set branch [lindex $branches $best]
-    set branches [lreplace $branches $best $best]
-    walk [lindex $branch 1]
+  }
+  foreach entry [lsort -real -decreasing -index 1 $ranked] {
+    walk [lindex $entry 0]
   }
 }
 
