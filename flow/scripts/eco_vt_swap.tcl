@@ -270,6 +270,58 @@ while {$rounds < $max_rounds} {
     [sta::total_negative_slack -corner slow -max] [expr {[clock seconds] - $start_time}]]
 }
 
+# slew
+# A pin over its Liberty slew limit after routing gets its driver's SLVT twin, whose stronger drive moves no wire. In
+# run r16 an INVx1 with eight loads left ten pins at 0.329 ns against the limit of 0.32 ns at the slow corner.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  set pins [lsort -unique $pins]
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    error "read [llength $pins] pins over the slew limit from the report, and the count is [sta::max_slew_violation_count]"
+  }
+  return $pins
+}
+
+set slew_before [sta::max_slew_violation_count]
+set slew_swaps 0
+for {set pass 1} {$pass <= 3 && [sta::max_slew_violation_count] > 0} {incr pass} {
+  set picked {}
+  foreach name [slew_violators] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "no pin $name"
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set inst_name [get_full_name $inst]
+      set master [twin $inst]
+      if {$master ne "" && ![dict exists $swapped $inst_name]} {
+        dict set picked $inst_name [list $inst $master]
+      }
+    }
+  }
+  if {[dict size $picked] == 0} {
+    break
+  }
+  foreach inst_name [lsort [dict keys $picked]] {
+    lassign [dict get $picked $inst_name] inst master
+    dict set instances $inst_name $inst
+    dict set swapped $inst_name [get_property $inst ref_name]
+    replace_cell $inst $master
+    incr slew_swaps
+  }
+}
+set slew_after [sta::max_slew_violation_count]
+puts "slew: $slew_before pins over the limit, $slew_swaps drivers swapped, $slew_after left"
+
 # The SPEF is written again, so that it names the new cells, and read back. Its timing must match the swap rounds'
 # own, which shows that no swap lost its nets' parasitics.
 set loop_wns [sta::worst_slack -corner slow -max]
@@ -312,8 +364,9 @@ puts $report [format "%-32s %10d %10d" "failing setup endpoints" [dict get $befo
   [dict get $after setup_failing]]
 puts $report [format "%-32s %10d %10d" "SLVT cells" [dict get $before slvt] [dict get $after slvt]]
 puts $report [format "%-32s %10.2f %10.2f" "SLVT share (%)" [dict get $before share] [dict get $after share]]
-puts $report [format "rounds %d, swaps kept %d, undone for hold %d, setup target %.1f ps, run time %d s" \
-  $rounds [dict size $swapped] $reverted $setup_target [expr {[clock seconds] - $start_time}]]
+puts $report [format "pins over the slew limit %15d %10d" $slew_before $slew_after]
+puts $report [format "rounds %d, swaps kept %d (%d for slew), undone for hold %d, setup target %.1f ps, run time %d s" \
+  $rounds [dict size $swapped] $slew_swaps $reverted $setup_target [expr {[clock seconds] - $start_time}]]
 foreach line $hold_new {
   puts $report "new hold miss: $line"
 }
