@@ -282,9 +282,24 @@ proc port_margin {type corner} {
   return [expr {$input + $output}]
 }
 
+# worst slack of the path search, one path for each group
+# After a few hold swaps, sta::worst_slack gave -1505.5 ps (run r15) and -1574.6 ps (run r16) at the slow corner,
+# where the path search of every group found no path under +13.2 ps, and a later reading agreed again. The figures
+# here come from the path search that the repairs use.
+proc searched_worst_slack {type corner} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $type -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  if {$worst == 1e30} {
+    error "no timed path at the $corner corner"
+  }
+  return $worst
+}
+
 # worst slack at the corner, the port paths as the sign-off states them
 proc stated_worst_slack {type corner} {
-  set worst [sta::worst_slack -corner $corner -$type]
+  set worst [searched_worst_slack $type $corner]
   set slack_max [expr {$worst + [port_margin $type $corner]}]
   foreach search [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]] {
     foreach path [find_timing_paths -path_delay $type -corner $corner {*}$search -group_path_count 1000 \
@@ -392,23 +407,10 @@ proc hold_misses {corner} {
 
 proc log_figures {label} {
   set now [figures]
-  # In run r15 one reading after a hold round gave setup WNS -1505.5 ps at the slow corner, and the next reading gave
-  # +12.9 ps with no setup repair between. A reading far below any that the database allows is shown in full with
-  # its worst paths, and read again, so that its cause is in the log.
-  if {[dict get $now setup_slow] < -100.0} {
-    puts [format "note: setup WNS %.1f ps at the slow corner after %s; the worst paths as read now:" \
-      [dict get $now setup_slow] $label]
-    puts [format "  sta::worst_slack %.1f ps" [sta::worst_slack -corner slow -max]]
-    foreach search [list {} [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]] {
-      foreach path [find_timing_paths -path_delay max -corner slow {*}$search -group_path_count 3 -endpoint_path_count 1] {
-        puts [format "  %s: %s to %s, slack %.1f ps, correction %.1f ps" [expr {$search eq {} ? "all" : [lindex $search 0]}] \
-          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
-          [get_property $path slack] [port_correction $path max slow]]
-      }
-    }
-    report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
-    set now [figures]
-    puts [format "note: read again, setup WNS %.1f ps at the slow corner" [dict get $now setup_slow]]
+  set tracked [sta::worst_slack -corner slow -max]
+  if {abs($tracked - [searched_worst_slack max slow]) > 1.0} {
+    puts [format "note: sta::worst_slack %.1f ps at the slow corner after %s, the path search %.1f ps" $tracked $label \
+      [searched_worst_slack max slow]]
   }
   puts [format "%s: setup WNS slow %.1f ps, hold WNS slow %.1f typical %.1f fast %.1f ps, leakage %.3f mW, SLVT %d LVT %d RVT %d, %d swaps, %d s" \
     $label [dict get $now setup_slow] [dict get $now hold_slow] [dict get $now hold_typical] [dict get $now hold_fast] \
