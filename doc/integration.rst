@@ -65,6 +65,31 @@ this means:
   few picoseconds by which a block's internal hold reads worse when a top
   times both copies flat.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new placement and routing of the same netlist, with the
+leakage swaps of release 1.1 run again on it. Its flow has run once as a
+trial (run r16), and it is not signed off. For the top:
+
+- Every view changes with the new placement: ``pws.gds``, the netlists
+  ``pws.v`` and ``pws_pg.v`` (other buffer and hold-cell instances, other
+  scan order), the timing models and the parasitics. The hold cells are the
+  kit's HB4xp67 delay cells, so a top that reads the netlists loads the
+  INVBUF libraries that hold them, as it does already.
+- The outline, the pin order and the abstract's pins stay as they are. The
+  hand-off views are written with the committed pin order
+  (``doc/pws_pins.txt``) as a reference, and their read-back fails where a
+  pin moves. The supply straps and the reserved M7 tracks are those of the
+  floorplan, which did not change.
+- The scan chains keep their ports, but their lengths and inversions change
+  (section Scan).
+- The timing margins at the ports must be taken from the 1.2 views once
+  they are signed off. In the trial the sign-off's timing check of
+  ``pws_leakage`` read +12.3 ps of setup at SS and at least +11.1 ps of hold
+  at every corner, and its worst output port +159.8 ps of setup at SS and
+  +26.9 ps of hold at FF.
+
 Placement on the chip
 ---------------------
 
@@ -550,9 +575,9 @@ Scan
 ----
 
 The block has 18,823 scan flops (SDFH) in 16 chains from ``scan_in[i]`` to
-``scan_out[i]``, of 1,168 to 1,177 flops each. In ``shift`` the tester drives
-``clk`` and ``clk_axi`` at 100 MHz, with ``clk_axi`` still 0 to 120 ps after
-``clk``, and holds ``scan_en`` high. ``scan_en`` is also the test enable of
+``scan_out[i]``, of 1,168 to 1,177 flops each in releases 1.0 and 1.1. In
+``shift`` the tester drives ``clk`` and ``clk_axi`` at 100 MHz, with
+``clk_axi`` still 0 to 120 ps after ``clk``, and holds ``scan_en`` high. ``scan_en`` is also the test enable of
 every clock gate. SDFH has a QN output only, so each flop passes its bit on
 inverted. The pattern generator must take the inversion of each chain from
 the netlist, and ``tb/scan/chains.py trace`` reports it.
@@ -562,11 +587,17 @@ channel or to its chip-level chains, and ``scan_en`` of both copies to the
 chip's scan enable. The ports are timed on ``clk`` with 2,500 ps of the
 10 ns period outside the block in ``shift``.
 
-The ``clk_axi`` flops close the chain whose band holds them, so the chains
-cross from ``clk`` to ``clk_axi`` once. A lockup latch (``DLLx1_ASAP7_75t_L``
-on ``clk``, open while ``clk`` is low) sits at that crossing, so the first
+From release 1.2 on, the chains are ordered again once the clock trees are
+built. The flops of ``clk`` are taken in the order of a depth-first walk of
+the ``clk`` tree, so each leaf's flops stand together and neighbouring leaves
+hang under the same branch, and that order is cut into 16 chains of 1,176 or
+1,177 elements. The ``clk_axi`` flops close one chain, so the chains cross
+from ``clk`` to ``clk_axi`` once. A lockup latch (``DLLx1_ASAP7_75t_L`` on
+``clk``, open while ``clk`` is low) sits at that crossing, so the first
 ``clk_axi`` flop takes the bit that ``clk`` launched one edge earlier for any
-skew between the trees.
+skew between the trees. The chain lengths and their inversions are taken
+from the netlist (``tb/scan/chains.py trace``), and they change with each
+placement.
 
 ``tb/scan/run.sh`` shifts a pattern through all 16 chains of the routed
 netlist with ``clk_axi`` 1 ns after ``clk`` and aligned with it, and

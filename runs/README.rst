@@ -153,6 +153,15 @@ fakeregfile macros' abstract, typical-only views, so they are estimates.
      - 0
      - 0 router violations (1.0 wires kept)
      - 118,953 swaps, no cell moved
+   * - r16
+     - a773638 (router 739f7b5)
+     - release 1.2 trial from an empty build folder: ``make leakage``, then the sign-off of ``pws`` with ``--record`` (fails on 10 pins over the slew limit) and the timing and power checks of ``pws_leakage``; a second build to global route for the chain order of 8efe36a
+     - +1.7 (``pws``, SS), +12.3 (``pws_leakage``)
+     - 0
+     - +2.4 (``pws``, FF), +11.1 (``pws_leakage``, FF)
+     - 0
+     - 0 router violations
+     - 18,260.5, 3,338 hold cells of 340.6 um2
 
 Records: r01 First synthesis at WINDOW_DEPTH 4, r02 Synthesis and floorplan at
 WINDOW_DEPTH 2, r03 Placement with timing repair at WINDOW_DEPTH 2, r04
@@ -162,7 +171,8 @@ memory, r08 Setup repair by threshold swaps, trial on the clock-tree
 database, r09 Routed block and the whole sign-off run, r10 Engineering change on the
 routed block, trial, r11 Closure rerun from global placement, r12 Release
 1.0, r13 Leakage swaps on the release 1.0 database, r14 Release run of 1.1, r15
-Release run of 1.1 with the port budgets as the sign-off states them. From r05 on, timing is with propagated clocks.
+Release run of 1.1 with the port budgets as the sign-off states them, r16
+Release 1.2 trial. From r05 on, timing is with propagated clocks.
 
 From r09 on, timing is from sign-off's own extraction and run; the
 register files' paths still rest on their typical-only views.

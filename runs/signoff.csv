@@ -1,17 +1,17 @@
 name,figure,value
 pws,bench_requests_per_cycle,5.657
-pws,cell_area_um2,18571.3
+pws,cell_area_um2,18260.5
 pws,core_area_um2,46884.5
 pws,die_area_um2,48782
 pws,excepted_endpoints,0
 pws,exceptions,2
-pws,hold_slack_ns,0.00343
+pws,hold_slack_ns,0.002425
 pws,period_ns,1.111
-pws,power_mw,215.335
-pws,setup_slack_ns,7.1e-05
+pws,power_mw,214.568
+pws,setup_slack_ns,0.001716
 pws,synth_cells,114135
 pws,timed_endpoints,80440
-pws,wire_length_um,956527
+pws,wire_length_um,949453
 pws_leakage,bench_requests_per_cycle,5.657
 pws_leakage,cell_area_um2,18571.1
 pws_leakage,core_area_um2,46884.5
@@ -20,7 +20,7 @@ pws_leakage,excepted_endpoints,0
 pws_leakage,exceptions,2
 pws_leakage,hold_slack_ns,0.010832
 pws_leakage,period_ns,1.111
-pws_leakage,power_mw,209.699
+pws_leakage,power_mw,209.038
 pws_leakage,setup_slack_ns,0.01127
 pws_leakage,standard_cell_leakage_mw,0.690669
 pws_leakage,synth_cells,114135

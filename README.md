@@ -10,186 +10,120 @@ SRAM macros (16 `fakeregfile_64x64` grouping-table ways and 8
 
 ![Placed block of the release run r12, coloured by unit: ingress (blue, north), allocator (orange), request crossbar (green), banks (purple), completion crossbar (pink), selector (red), walker interface (brown), AXI registers (grey, west), counters (olive), port buffers and top-level cells (cyan); the 24 register files are outlined](runs/placed.png)
 
-Release 1.1 is release 1.0 with the threshold flavour of 118,953 standard
-cells changed on the routed database, an engineering change that moves no
-cell and changes no wire (`make leakage`; run record r13 Leakage swaps on
-the release 1.0 database describes the stage). It cuts the standard cells'
-leakage by 77.5%, raises setup at SS from +0.07 to +12.2 ps and raises hold
-to at least 9.9 ps at every corner. Both releases are signed off. In run r15
-the release sign-off (`make release`) read SIGNOFF PASS for `pws` (1.0) and
-for `pws_leakage` (1.1) on one build. That build was r14's release 1.0,
-built by `make signoff` from an empty folder, with the stages of 1.1 rerun
-by `make signoff` at commit fff13df (run record r15 Release run of 1.1). In
-r14, 1.1 had missed its setup goal with +7.6 ps. The swap stage had counted
-the input-port budgets from another reference register than the one the
-sign-off picks at SS, and now it counts them from the sign-off's.
+Release 1.2 is a new implementation of `pws` from the same frozen RTL, with
+the hold repair taken to its causes, and release 1.1's leakage swaps rerun on
+it as `pws_leakage`. It is not signed off yet: its flow has run once as a
+trial (run r16), and the release run from an empty build folder at one
+commit (`make release`) has not run. Release 1.1 (run r15) is the signed-off
+release. The RTL, the testbench and the locked limits are those of 1.1.
 
 ## Targets
 
-Release 1.1 figures are from run r15 (run record r15 Release run of 1.1),
-which reran the stages of 1.1 on the build folder of run r14 with commit
-fff13df and signed off both levels at 9a2d5ea. Release 1.0 figures are from
-the release run r12 (sign-off on commit 5c32df7, flow from 6afc558), which
-the 1.0 sign-offs of r14 and r15 repeated to the reported digit on r14's
-build from an empty folder. r13 marks figures of the r13 build.
+Release 1.2 figures are from trial run r16 (run record r16), flow of commit
+a773638 with the router's stage of 739f7b5. They are not sign-off figures
+unless a row says so. Release 1.1 figures are from run r15 (sign-off at
+9a2d5ea). Figures that rest on the register files' typical-only views are
+estimates.
 
-| Target | Specification | Release 1.1 (r15) | Release 1.0 (r12, r14, r15) |
+| Target | Specification | Release 1.2 (trial r16) | Release 1.1 (r15, signed off) |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | setup WNS func +12.2 ps at SS, +187.2 at TT, +281.4 at FF; shift +4.80 ns at SS | +0.071 ps at SS, +205.4 at TT, +291.0 at FF; shift +4.80 ns (r13 rebuild: +0.2 ps at SS) |
-| Setup margin of release 1.1 | at least +10 ps at SS, func | +12.2 ps, `u_axi/age_threshold[7]` to a bank issue register (swap stage +12.2 ps); r14 missed it with +7.6 ps on an input port | not a 1.0 target |
-| Hold, every corner | not negative; 1.1 at least +5 ps | both modes: +25.7 ps at SS, +15.4 at TT, +9.9 at FF (allocator register, no register file) | +8.7 at SS, +9.3 at TT, +3.4 at FF on a register-file input (estimate); r13 rebuild +4.0 at FF |
-| Standard-cell leakage at SS, workload | 1.1 at least 40% below 1.0 | 0.688 mW, 77.5% below 1.0 (sign-off power check), estimate | 3.061 mW (r14, estimate) |
-| Power at SS, workload | 1.1 below 1.0's 215.3 mW | 209.7 mW, 168.0 mW of it in the register files (estimate) | 215.3 mW, 168.0 mW of it in the register files (estimate) |
-| Threshold flavours | SLVT at most 35% of cells | SLVT 2.6%, LVT 8.0%, RVT 89.4% of 131,955 standard cells (own check) | SLVT 18.9%, LVT 81.1%, RVT 0 |
-| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | electrical check passes | 0 pins over (worst slew 299 ps against 320 at SS, worst load 17.3 fF against 23.0), 0 ports without a buffer |
-| Clock slew and port skew | 60 ps at TT; port registers within 5% or 30 ps | 53.5 ps at TT; port skew 38.1 ps (limit 55.6) at SS | 53.8 ps at TT; port skew clk 38.2 ps (limit 55.6), clk_axi 18.0 ps at SS |
-| Setup / hold uncertainty | 35 ps / 8 ps | as 1.0 (same constraints) | 35 ps / 8 ps, and 155 ps / 128 ps on the crossings for the clk_axi window; the sdc, constrained and exceptions checks pass |
-| Layout unchanged by the change | no cell moved, no wire changed | frozen check against the 1.0 database: logic, placement, pins, pin order, outline, clock tree and every routing and via layer, 26 of 26 items pass | not a 1.0 target |
-| Sustained intake, evenly hashed, 4 requests a line | at least 5 requests a cycle | 5.657 (same RTL) | 5.657, bench `+test=workload` |
-| Request bound, capture to group update | within 6 cycles | same RTL | 4 (update at C4), checked on every request |
-| Walker completion to first requester | within 7 cycles | same RTL | 5, 6 when held, checked on every completion |
-| Standard cells | about 49,000 (plan) | 131,955 at sign-off, none added | 114,135 after synthesis, 131,955 placed cells at sign-off |
-| Utilization at the start | 48%, outline 1.2:1 | unchanged | 47.97%, 241.866 x 201.690 um; 52.69% at the end (own check) |
-| Both clock trees at one insertion delay | equal (own check: within 10 ps at each corner) | +2.4 ps at the slow corner, +0.8 ps at the fast corner (own check) | +2.4 ps at the slow corner, +0.8 ps at the fast corner (own check) |
-| Static IR drop | within 3% per rail; 1.1 no worse than 1.0 | 2.519% (15.87 mV) on the worse rail at SS, as 1.0 (estimate) | VDD 2.52% (15.9 mV), VSS 2.42% (15.2 mV) at SS (estimate) |
-| Reserved M7 tracks | no block shape | unchanged wires (frozen check) | 3,963 M7 shapes clear of the 1,260 reserved tracks (own check) |
-| Scan | 16 chains, shift at 100 MHz | the shift simulation passes on the 1.1 netlist, 16 chains | 16 chains of 1,168 to 1,177 flops, one lockup latch; shift simulation passes |
-| Routing | M2 to M7, reserved M7 tracks free | 1.0's wires kept (frozen check); routing check 0 violations, opens or shorts, 956,527 um; DRC 0 judged markers; LVS passes | 0 router violations, opens or shorts, 956,527 um, 1,506,357 vias; DRC 0 judged markers; LVS passes |
-| Coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (same RTL and bench) | 29 of 30 and 19 of 20; survivors 28 and 93 proved equivalent (`make survivors`) |
-
-The planned size of 49,000 cells could not be met: the first synthesis gave
-123,036 cells at `WINDOW_DEPTH` 4 and 114,159 at the smallest accepted depth
-of 2 (runs r01 and r02). The specification's planned size is corrected to the
-synthesized count. The locked sign-off limit states 98,000 cells, twice the
-specification's figure, which the size check reads as the planned size.
-The size check passes against it (114,135 synthesized cells against a ceiling
-of 1.5 x 98,000), so the corrected planned size is recorded here and in the
-specification, section Sizes and margins, and is no open item.
-
-The RTL is frozen at commit 425eb5f. The outline, fixed at the freeze from its
-first synthesis (run r02), is 241.866 x 201.690 um (48,782 um2), with a core
-of 237.546 x 197.370 um at 47.97% utilization.
+| Core clock, `pws` | 900 MHz (1.111 ns), setup at SS not negative | +1.7 ps at SS, +183.1 at TT, +268.3 at FF; shift +4.74 ns (sign-off of `pws`) | 1.0: +0.071 ps at SS (r12) |
+| Setup, `pws_leakage` | at least +10 ps at SS, func | +12.3 ps at SS, +185.1 at TT, +267.8 at FF (sign-off timing check; swap stage +12.3) | +12.2 ps |
+| Hold, every corner and mode | `pws` not negative; `pws_leakage` at least +5 ps | `pws` +12.3 ps at SS, +10.6 at TT, +2.4 at FF, the last on a register-file input (sign-off, estimate); `pws_leakage` +31.7, +20.6, +11.1 ps (sign-off timing check, both modes) | +25.7, +15.4, +9.9 ps |
+| Hold-repair cells, final `pws` | at most 4,546 | 3,338 (3,334 HB4xp67, 4 BUFx2); 2,940 after global route with the chain order of 8efe36a (own census) | 9,092 BUFx2 (r13) |
+| Hold-repair area | at most 331 um2 | 340.6 um2, missed; 300.0 um2 after global route with 8efe36a | 662.8 um2 (r13) |
+| Placed standard cells | below 131,955 by at least the buffers removed | 126,247: 5,708 fewer for 5,748 fewer hold cells, missed by 40 (sign-off) | 131,955 |
+| Standard-cell leakage at SS, workload | at most 1.837 mW | 0.677 mW (sign-off power check less the register files' 3.094 mW, estimate) | 0.688 mW |
+| Power at SS, workload, `pws_leakage` | below 209.7 mW | 209.0 mW (sign-off power check, estimate) | 209.7 mW (estimate) |
+| Slew and capacitance | Liberty limits | fails: `pws` 10 pins at up to 0.329 ns against 0.32 at SS, `pws_leakage` 9 at up to 0.327 ns, behind one INVx1 (sign-off); the stage of c4123de leaves 1 of the 10 | 0 pins over |
+| Threshold flavours | SLVT at most 35% | `pws` 19.7%; `pws_leakage` SLVT 2.7%, LVT 8.6%, RVT 88.7% | SLVT 2.6% |
+| Static IR drop | within 3%; `pws_leakage` no worse than 2.52% | `pws` VDD 2.52% (15.9 mV), VSS 2.42% (sign-off, estimate) | 2.519% |
+| Clock slew and port skew | 60 ps at TT; port registers within 5% or 30 ps | 44.0 ps at TT; port skew 39.1 ps (limit 55.6) at SS | 53.5 ps; 38.1 ps |
+| Routing | M2 to M7, reserved M7 tracks free | 0 violations, opens or shorts, 949,453 um, 1,474,617 vias; DRC and LVS pass (sign-off) | 956,527 um |
+| Router peak memory | below 40 GB without swap | 45.8 GB, missed (run record r16) | 47.4 GB (r14) |
+| Repeatable build | equal databases from two empty folders | equal through the tree at 20928ea; routing not compared | not repeatable |
+| Scan | 16 chains, shift at 100 MHz | 16 chains of 1,176 or 1,177 elements, one lockup latch; the shift simulation passes on the trial's netlist | passes |
+| Sustained intake, evenly hashed | at least 5 requests a cycle | 5.657 (same RTL) | 5.657 |
+| Utilization at the start | 48%, outline 1.2:1 | 47.97%, 241.866 x 201.690 um; 52.0% at the end | 52.69% at the end |
+| Sign-off | SIGNOFF PASS with `--release` | not run; the ordinary run of `pws` and the timing and power checks of `pws_leakage` fail on slew only | SIGNOFF PASS for both levels |
 
 ## Closed and open
 
 Closed: the specification, interface, integration, review and verification
-documents, the two protocol models, the RTL of every unit (frozen at
-425eb5f), the self-checking testbench with its reference model (twelve runs,
-all pass, the two reset runs covering each reset alone, at its minimum
-length, together and across transfers between the clocks, and
-`make reset-faults` showing the reset checks catch 23 planted faults),
-coverage and mutants, the constraints of both modes, synthesis, floorplan,
-macro and pin placement, the power grid, scan insertion with 16 chains and a
-lockup latch, a buffer at every signal port, placement, clock trees balanced
-at the port registers, setup and hold repair after the tree and at global
-route, global and detailed routing, the threshold swaps on the routed
-database, fill, the GDS, the hand-off views with their read-back, and the
-release sign-off of 1.0 (run r12), and the leakage swaps of release 1.1
-with their sign-off configuration (run r13), and `make signoff` of both
-levels from an empty build folder (run r14), and the release sign-off of
-both levels (run r15). In r14 release 1.0 took 3 h 39 min to the GDS
-(detailed routing 1 h 53 min). In r15 the swap stage of 1.1 took 45 minutes
-beside the 1.0 sign-off, its application and GDS two, and `make signoff`
-2 h 18 min in all.
+documents, the protocol models, the RTL (frozen at 425eb5f), the
+self-checking testbench with its reference model, coverage and mutants, the
+constraints of both modes, and releases 1.0 and 1.1, both signed off with
+`--release` (run r15). For release 1.2 the flow has one dont-use list with a
+reason for each pattern, hold repair with the kit's delay cells and only
+once the trees are built, scan chains ordered again in the order of the clock
+tree, the census of hold cells as a make target, a build that repeats itself
+byte for byte through the clock trees, the slew repair by threshold swaps
+after routing, the swap stage's correction for output ports, and the release
+in one command (`make release`).
 
 Open:
 
-- Run r15 reused the build folder of r14, so the release 1.0 database
-  signed off in r15 is r14's build from an empty folder at 66e8ede, and
-  only the stages of 1.1 reran at fff13df. `make signoff` followed by
-  `make release` from an empty build folder at 9a2d5ea has not run. It
-  would take about 5 h 40 min and then the release sign-off.
-- `runs/signoff.csv` holds the 1.1 figures of the record run on the r13
-  build. No `--record` run of 1.1 has been made on the r15 build, whose
-  figures differ slightly (setup +12.2 ps against +11.3 ps, 956,527 um of
-  wire against 956,566 um).
-- The swap stage judges paths from input ports with the reference
-  registers that the sign-off picks, measured on the present cells. Paths
-  to output ports are not corrected. The stage stops if one of them comes
-  within the largest offset of a target (at most 5.5 ps in r15), and in
-  r15 it did not stop.
-- The swap stage's log of r15 shows one wrong figure, a setup WNS of
-  -1505.5 ps at SS after the second hold round, between +12.8 ps before it
-  and +12.9 ps after the next round, with no swap undone for setup in
-  between. Its cause was not found. The final figure is timed twice and
-  agreed with the sign-off.
-- The 1.0 flow does not repeat itself exactly at its fixed thread counts:
-  of three builds from an empty folder, r12 and r14 gave the same database
-  figures and sign-off figures, and r13 another (5,986 and 2,468 hold
-  buffers against 5,987 and 2,461, other wire totals, setup +0.2 ps and
-  hold +4.0 ps at FF). Synthesis and global placement were equal byte for
-  byte in r13 and r14; the first difference is in the mirroring step of
-  detailed placement. Its cause there was not looked for.
-- The detailed router peaks at about 46 to 48 GB on this 47 GB machine (GNU
-  time 48,403,400 kB in r13, 47,379,500 kB in r14). Neither its thread
-  count nor the allocator's settings move the peak (run r11), so `make`
-  adds swap before it where memory and swap fall short of 64 GB.
+- Release 1.2 is not signed off. Its release run (`make release` from an
+  empty build folder at one commit, about 5 h 40 min) has not run; it must
+  start at the beginning of a session. `runs/signoff.csv` holds the `pws`
+  figures of trial r16, and the `pws_leakage` figures of r13 apart from the
+  power that r16 renewed. Its standard-cell leakage (0.6907 mW) lies 2.0%
+  above the trial's, at the edge of the sign-off's record tolerance.
+- The trial missed the hold-repair area (340.6 um2 against 331) and the
+  cell count (40 cells over). The chain order of 8efe36a brings the hold
+  cells to 2,940 and 300.0 um2 at global route, but that build was not
+  routed. Other repair cells grew by 40 against 1.0 (setup and long-wire
+  buffers), which the cell-count target does not allow.
+- One pin stays over the slew limit after the slew swaps of c4123de on the
+  trial's database (10 before). The stage was run on that database only.
+- The router peaks at 45.8 GB, with swap added by
+  `flow/scripts/memory_guard.sh`. The memory is held by live data and grows
+  with the routed fraction of the die in the first pass, whatever the thread
+  count or allocator (run record r16). Three attempts did not bring it under
+  40 GB, and the M7 grid and pin access at the register files were not
+  tried.
+- Routing of two builds was not compared, so the repeatability of global
+  and detailed routing is not shown.
+- The swap stage's correction for output ports follows the reference
+  register's early arrival for setup and late arrival for hold. The trial's
+  log shows offsets of up to 4.0 ps, and its output-port figures were not
+  compared with the sign-off's, as the full sign-off of `pws_leakage` did
+  not run.
+- `sta::worst_slack` gave a figure far below any path that the path search
+  finds after some hold swaps (-1505.5 ps in r15, -1574.6 ps in r16). The
+  swap stage now takes its figures from the path search and notes any such
+  disagreement.
 - The timing models leave the derate off the clock network and hold the
-  late clock-to-output only, so the top must time hold on the `pws` outputs
-  flat or with 70 ps (SS) and 38 ps (FF) of margin in release 1.1
-  (integration notes, section Release 1.1).
-- The flow's own library list (`flow/scripts/libraries.tcl`) still loads
-  LVT and SLVT only, as the release 1.0 flow must stay as it is. Every
-  reader of a 1.1 database (the swap stage, the hand-off views and their
-  read-back, the own checks, the scan shift simulation) loads RVT as well,
-  through `eco/libraries.tcl` or its own list.
-- About 9,100 hold buffers stay in both releases (flow/scripts/hold_buffers.tcl,
-  run record r13). Removing them needs a new placement.
-- The lock check reads N/A in a clone without the locked limits beside it.
-  `signoff lock` passes in the working checkout.
-- The reserved-track rule is written out in `flow/scripts/floorplan.tcl`,
-  `flow/scripts/pdn.tcl` and `flow/scripts/handoff_views.tcl` as well as in
-  the shared check file `flow/checks/reserved_rule.tcl`.
+  late clock-to-output only, so the top times hold on the `pws` outputs
+  flat or with the margins of the integration notes.
 
-The engineering-change script `flow/scripts/eco_route.tcl` (run r10) adds
-buffers on the routed block. The cause of its routing stop (DRT-1231) is
-found and handled in the script, but its full incremental route has not been
-run, and it is not a make target, since the release needed no buffer after
-routing.
-
-## Use
+## Build
 
 The project needs the installed tools `signoff` (the project's sign-off),
-OpenROAD with ORFS in `$FLOW_HOME`, KLayout, Yosys, Verilator, Icarus Verilog,
-SBY for `make survivors`, GNU time (`/usr/bin/time`, Debian package time) for
-the router's memory record and, for `make model`, the Debian package rumur.
-Detailed routing peaked at 46.1 GB in run r09, 45.3 GB in r11 and 45.8 GB in r12, so before it starts
-`flow/scripts/memory_guard.sh` checks that memory and swap reach 64 GB and, run
-as root, adds a swap file at `/var/cache/pws-route-swap` for the difference.
+OpenROAD with ORFS in `$FLOW_HOME`, KLayout, Yosys, Verilator, Icarus
+Verilog, SBY for `make survivors`, tclsh, GNU time (`/usr/bin/time`, Debian
+package time) for the router's memory record and, for `make model`, the
+Debian package rumur. The detailed router peaks at about 45 to 48 GB, so
+`flow/scripts/memory_guard.sh` checks before it that memory and swap reach
+64 GB and, run as root, adds a swap file for the difference.
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | `signoff run signoff/pws.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and the four-state run, each step as soon as the files it reads are built |
-| `make place` | synthesis, floorplan, macros, pins, power grid, global and detailed placement with timing repair |
-| `make cts`, `make route`, `make eco`, `make final` | clock trees with hold repair, global and detailed routing, the setup repair by threshold swaps, fill, the final database, DEF, netlist and GDS of release 1.0 |
-| `make leakage` | release 1.1 in `build/flow/leakage/`: the leakage swap list of `eco/leakage_swap.tcl` on the release 1.0 database, applied by `eco/leakage_apply.tcl` with no cell moved and fill and wires as in 1.0, then the database, DEF, netlist and GDS |
-| `make handoff` | the views of release 1.1 for the top under `build/flow/handoff/`: GDS, LEF, pin order, netlists without and with physical cells, Liberty and SPEF by corner, SDC by mode, then their read-back as a top loads them |
-| `make signoff` | everything above from a clean checkout, then `signoff run` on `signoff/pws.toml` (1.0), which starts once the 1.0 GDS is built and runs beside the swap stage of 1.1, and on `signoff/pws_leakage.toml` (1.1), with the hand-off views of 1.1, the project's own checks of both levels (1.0 on the parasitics of its own timing views in `build/flow/handoff_1.0/`), a comparison of the abstract and pin order of both, the scan shift simulation of both final netlists, the four-state run and the power split of both sign-off runs |
-| `make release` | the release sign-off of both levels on the build of `make signoff`, `signoff run signoff/pws.toml --release` and `signoff run signoff/pws_leakage.toml --release` side by side (out folders `build/signoff/pws_release/` and `build/signoff/pws_leakage_release/`), which admits no open item and compares the figures with `runs/signoff.csv` |
-| `signoff run signoff/NAME.toml --record` | renews the figures of one level in `runs/signoff.csv`, in a run of its own, as the sign-off command refuses `--record` beside `--release` |
-| `python3 flow/checks/power_split.py build/signoff/pws build/signoff/pws_leakage` | internal, switching, leakage and total power of the standard cells and the register files, and standard-cell leakage by flavour, of both sign-off runs side by side |
-| `DB=build/flow/6_final.odb openroad -no_init -exit flow/scripts/hold_buffers.tcl` | the hold buffers of a database by endpoint (scan input, data input, register-file pin group), launch, clocks, unit and chain length |
-| `make picture`, `make routed-picture` | the layout pictures of the placed and the routed block in `runs/` |
-| `make model` | the Murphi models (outside CI) |
-| `make survivors` | the equivalence proofs of mutant survivors 28 and 93 (outside CI) |
-| `make reset-faults` | the reset runs of the bench on 23 deliberate faults planted one at a time in a temporary copy outside the repository, each of which must fail at least one of them (outside CI, about three minutes on two threads) |
+| `make ci` | the function checks of the sign-off (`--only lock,design,bench,coverage,mutants`), the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and the four-state run |
+| `make release` | the release in one command: both levels from the committed files to GDS, `signoff run --release` on each, the hand-off views of `pws_leakage` with their read-back, the own checks, scan and four-state runs and the hold-buffer census of both levels (about 5 h 40 min) |
+| `make record` | renews the figures of both levels in `runs/signoff.csv`, one `signoff run --record` after the other |
+| `make signoff` | as `make release` with the ordinary sign-off runs |
+| `make place`, `make cts`, `make route`, `make final`, `make leakage` | the flow up to each stage: placement, clock trees, routing, the `pws` GDS, the `pws_leakage` GDS |
+| `make handoff` | the views of `pws_leakage` for the top: GDS, LEF, pin order, netlists, Liberty and SPEF by corner, SDC by mode, and their read-back |
+| `make census` | the hold-repair cells of both final databases by endpoint, launch, clocks and unit (`flow/scripts/hold_buffers.tcl`) |
+| `make picture`, `make routed-picture` | the layout pictures in `runs/` |
+| `make model`, `make survivors`, `make reset-faults` | the Murphi models, the equivalence proofs of the two mutant survivors and the reset-fault runs (outside CI) |
 
-Open items of either level stand in `tb/pending`, one row each with its key
-and reason. The sign-off command prints them and still runs them, and refuses a
-second list beside it.
-
-Every stage writes a database under `build/flow/` and runs again only when the
-content of its inputs changes.
-
-| Folder | Contents |
-|---|---|
-| `rtl/` | the RTL, one module per file |
-| `tb/` | the testbench, reference model, macro simulation models, the four-state run, the scan shift simulation, the reset faults and the pending list (`tb/pending`) |
-| `model/` | the Murphi models |
-| `flow/` | ORFS configuration, constraints by mode, the project's own stages and its own sign-off scripts (`flow/checks/`) |
-| `eco/` | the change of release 1.1 on the release 1.0 database: the leakage swaps, their application and the libraries of all three flavours |
-| `signoff/` | the sign-off configurations of releases 1.0 and 1.1, the part they share and the locked limits |
-| `doc/` | specification, interface, integration notes with the pin order (`doc/pws_pins.txt`), design review, verification |
-| `runs/` | run records and report excerpts |
+Each stage writes a database under `build/flow/` and runs again only when the
+content of its inputs changes. Releases 1.0 and 1.1 build from commit
+9a2d5ea. Open items stand in `tb/pending`. The folders hold the RTL (`rtl/`),
+the testbench, models and own simulations (`tb/`), the Murphi models
+(`model/`), the flow with its constraints and own checks (`flow/`), the
+leakage stage (`eco/`), the sign-off configurations (`signoff/`), the
+specification and integration notes (`doc/`) and the run records (`runs/`).
