@@ -154,7 +154,7 @@ fakeregfile macros' abstract, typical-only views, so they are estimates.
      - 0 router violations (1.0 wires kept)
      - 118,953 swaps, no cell moved
    * - r16
-     - a773638 (router 739f7b5)
+     - a773638
      - release 1.2 trial from an empty build folder: ``make leakage``, then the sign-off of ``pws`` with ``--record`` (fails on 10 pins over the slew limit) and the timing and power checks of ``pws_leakage``; a second build to global route for the chain order of 8efe36a
      - +1.7 (``pws``, SS), +12.3 (``pws_leakage``)
      - 0

@@ -20,7 +20,7 @@ release. The RTL, the testbench and the locked limits are those of 1.1.
 ## Targets
 
 Release 1.2 figures are from trial run r16 (run record r16), flow of commit
-a773638 with the router's stage of 739f7b5. They are not sign-off figures
+a773638. They are not sign-off figures
 unless a row says so. Release 1.1 figures are from run r15 (sign-off at
 9a2d5ea). Figures that rest on the register files' typical-only views are
 estimates.
@@ -56,13 +56,15 @@ constraints of both modes, and releases 1.0 and 1.1, both signed off with
 `--release` (run r15). For release 1.2 the flow has one dont-use list with a
 reason for each pattern, hold repair with the kit's delay cells and only
 once the trees are built, scan chains ordered again in the order of the clock
-tree, the census of hold cells as a make target, a build that repeats itself
-byte for byte through the clock trees, the slew repair by threshold swaps
+tree, the census of hold cells as a make target, a build that repeated
+itself byte for byte through the clock trees at 20928ea, the slew repair by threshold swaps
 after routing, the swap stage's correction for output ports, and the release
 in one command (`make release`).
 
 Open:
 
+- The misses of the trial stand in `tb/pending` with their figures: slew on
+  both levels, hold-repair area, placed cells and router memory.
 - Release 1.2 is not signed off. Its release run (`make release` from an
   empty build folder at one commit, about 5 h 40 min) has not run; it must
   start at the beginning of a session. `runs/signoff.csv` holds the `pws`
@@ -83,12 +85,14 @@ Open:
   40 GB, and the M7 grid and pin access at the register files were not
   tried.
 - Routing of two builds was not compared, so the repeatability of global
-  and detailed routing is not shown.
+  and detailed routing is not shown. Nor was the tree of two builds compared
+  once 8efe36a ordered the chains by clock arrival.
 - The swap stage's correction for output ports follows the reference
   register's early arrival for setup and late arrival for hold. The trial's
-  log shows offsets of up to 4.0 ps, and its output-port figures were not
-  compared with the sign-off's, as the full sign-off of `pws_leakage` did
-  not run.
+  log shows offsets of up to 4.0 ps. The stage does not report its
+  output-port figures, so they were not compared with the sign-off's, which
+  read +159.8 ps of setup at SS and +26.9 ps of hold at FF at the worst
+  output port of `pws_leakage`, far from any target.
 - `sta::worst_slack` gave a figure far below any path that the path search
   finds after some hold swaps (-1505.5 ps in r15, -1574.6 ps in r16). The
   swap stage now takes its figures from the path search and notes any such
