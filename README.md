@@ -63,8 +63,11 @@ in one command (`make release`).
 
 Open:
 
-- The misses of the trial stand in `tb/pending` with their figures: slew on
-  both levels, hold-repair area, placed cells and router memory.
+- The misses of the trial stand in `tb/pending` with their figures:
+  hold-repair area, placed cells and router memory. Its slew misses are not
+  listed there: a release sign-off fails on a slew miss with or without a
+  row, and on a row under which nothing fails, so the release run judges the
+  slew of the current flow as it stands.
 - Release 1.2 is not signed off. Its release run (`make release` from an
   empty build folder at one commit, about 5 h 40 min) has not run; it must
   start at the beginning of a session. `runs/signoff.csv` holds the `pws`
