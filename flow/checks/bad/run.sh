@@ -33,6 +33,51 @@ expect_failure() {
   fi
 }
 
+# flow stages that must stop with the given message
+stage() {
+  local script=$1
+  shift
+  env FLOW_DIR=$root/flow "$@" openroad -no_init -threads ${THREADS:-3} -exit $checks/bad/$script \
+    > $bad/${script%.tcl}.log 2>&1
+}
+
+stopped_with() {
+  local label=$1 status=$2 log=$3 message=$4
+  echo "$label"
+  if [ $status -eq 0 ]; then
+    echo "  missed: the stage ran through"
+    missed=$((missed + 1))
+  elif grep -qE "$message" $log; then
+    grep -E "$message" $log | sed 's/^/  /'
+    caught=$((caught + 1))
+  else
+    echo "  missed: the stage stopped on another error, see $log"
+    missed=$((missed + 1))
+  fi
+}
+
+stage_errors() {
+  stage slew_report_format.tcl
+  stopped_with "slew report with units after its figures" $? $bad/slew_report_format.log \
+    'read [0-9]+ pins over the slew limit from the report, and the count is [0-9]+'
+  stage unclocked_design.tcl
+  stopped_with "path search on a design without clocks" $? $bad/unclocked_design.log \
+    'no timed path at the slow corner'
+  stage broken_scan_chain.tcl SOURCE_DB=$tree_db SDC=$root/flow/constraints/flow.sdc
+  local status=$?
+  local cut=$(sed -n 's/^scan input of .* cut from net //p' $bad/broken_scan_chain.log | sed 's/[][\.*^$+?(){}|]/\\&/g')
+  stopped_with "scan chain cut between two flops" $status $bad/broken_scan_chain.log \
+    "scan chain breaks at net ${cut:-(no net cut)}\$"
+}
+
+# the stage errors alone, which need only the tree database
+if [ -n "${STAGE_ERRORS_ONLY:-}" ]; then
+  stage_errors
+  echo "$caught bad inputs caught, $missed missed"
+  [ $missed -eq 0 ]
+  exit
+fi
+
 # planted inputs
 plant reserved_track_shapes.tcl SOURCE_DB=$source_db OUTPUT_DB=$bad/reserved.odb
 plant slvt_swap.tcl SOURCE_DB=$source_db OUTPUT_DB=$bad/slvt.odb
@@ -100,6 +145,9 @@ for planted in moved_pin short_implant; do
     caught=$((caught + 1))
   fi
 done
+
+# slew report, path search and scan chains of the flow stages
+stage_errors
 
 echo "$caught bad inputs caught, $missed missed"
 [ $missed -eq 0 ]
