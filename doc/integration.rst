@@ -69,8 +69,8 @@ Release 1.2
 -----------
 
 Release 1.2 is a new placement and routing of the same netlist, with the
-leakage swaps of release 1.1 run again on it. Its flow has run once as a
-trial (run r16), and it is not signed off. For the top:
+leakage swaps of release 1.1 run again on it. Both levels are signed off
+(run r17). For the top:
 
 - Every view changes with the new placement: ``pws.gds``, the netlists
   ``pws.v`` and ``pws_pg.v`` (other buffer and hold-cell instances, other
@@ -80,15 +80,15 @@ trial (run r16), and it is not signed off. For the top:
 - The outline, the pin order and the abstract's pins stay as they are. The
   hand-off views are written with the committed pin order
   (``doc/pws_pins.txt``) as a reference, and their read-back fails where a
-  pin moves. The supply straps and the reserved M7 tracks are those of the
+  pin moves. In run r17 the abstract ``pws.lef`` and ``pws_pins.txt`` of
+  ``pws_leakage`` equal those of release 1.1 byte for byte. The supply straps and the reserved M7 tracks are those of the
   floorplan, which did not change.
 - The scan chains keep their ports, but their lengths and inversions change
   (section Scan).
-- The timing margins at the ports must be taken from the 1.2 views once
-  they are signed off. In the trial the sign-off's timing check of
-  ``pws_leakage`` read +12.3 ps of setup at SS and at least +11.1 ps of hold
-  at every corner, and its worst output port +159.8 ps of setup at SS and
-  +26.9 ps of hold at FF.
+- The timing margins at the ports must be taken from the 1.2 views. The
+  sign-off of ``pws_leakage`` in run r17 read +12.1 ps of setup at SS and at
+  least +12.5 ps of hold at every corner, and at its worst output port
+  (``tlb_cpl_data``) +133.7 ps of setup at SS and +29.8 ps of hold at FF.
 
 Placement on the chip
 ---------------------

@@ -162,6 +162,15 @@ fakeregfile macros' abstract, typical-only views, so they are estimates.
      - 0
      - 0 router violations
      - 18,260.5, 3,338 hold cells of 340.6 um2
+   * - r17
+     - 592229d
+     - release 1.2: ``make release`` from an empty build folder, both levels to GDS and signed off with ``--release`` (SIGNOFF PASS for both), hand-off views read back, own checks, scan and four-state runs
+     - +6.0 (``pws``, SS), +12.1 (``pws_leakage``)
+     - 0
+     - +4.6 (``pws``, FF), +12.5 (``pws_leakage``, FF)
+     - 0
+     - 0 router violations, DRC pass
+     - 18,220.5, 2,940 hold cells of 300.0 um2
 
 Records: r01 First synthesis at WINDOW_DEPTH 4, r02 Synthesis and floorplan at
 WINDOW_DEPTH 2, r03 Placement with timing repair at WINDOW_DEPTH 2, r04
@@ -172,7 +181,7 @@ database, r09 Routed block and the whole sign-off run, r10 Engineering change on
 routed block, trial, r11 Closure rerun from global placement, r12 Release
 1.0, r13 Leakage swaps on the release 1.0 database, r14 Release run of 1.1, r15
 Release run of 1.1 with the port budgets as the sign-off states them, r16
-Release 1.2 trial. From r05 on, timing is with propagated clocks.
+Release 1.2 trial, r17 Release 1.2: the release run. From r05 on, timing is with propagated clocks.
 
 From r09 on, timing is from sign-off's own extraction and run; the
 register files' paths still rest on their typical-only views.
