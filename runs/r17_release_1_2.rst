@@ -2,7 +2,10 @@ r17 Release 1.2: the release run
 ================================
 
 Run r17 is ``make release`` in a fresh clone of commit 592229d with an empty
-build folder, started once and not restarted. It built ``pws`` to GDS, ran
+build folder, started once and not restarted. (A start at 86fa77d was
+stopped in synthesis after a minute, because that commit listed slew rows in
+``tb/pending``, which fail a release sign-off whether the slew passes or
+not; 592229d removes them.) It built ``pws`` to GDS, ran
 the swap stage of ``pws_leakage`` on it, signed off both levels with
 ``--release``, wrote and read back the hand-off views of ``pws_leakage`` and
 the layout views of ``pws``, and ran the own checks, the scan shift
