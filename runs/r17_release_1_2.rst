@@ -234,5 +234,12 @@ more, -1574.2 ps at SS after the first two hold rounds, where the path search
 read +14.5 ps. The stage took its figures from the path search, and the
 sign-off agreed with them.
 
+After the release run, one ``signoff run --record`` per level on r17's
+build (two clones of 5e1e790 side by side, 6 jobs each, 56 min) renewed
+``runs/signoff.csv``. Both passed, and the file takes the ``pws`` rows of
+the first and the ``pws_leakage`` rows of the second, since each run
+rewrites only its own level's rows. The ``pws_leakage`` figures had still
+been those of r13 apart from the power.
+
 ``make release`` took 3 h 59 min 43 s from the empty folder (GNU time, peak
 46,039,668 kB in the router), with exit status 0 and nothing failed.

@@ -15,7 +15,8 @@ the hold repair taken to its causes, and release 1.1's leakage swaps rerun on
 it as `pws_leakage`. Both levels are signed off with `--release` in run r17,
 one `make release` from an empty build folder at commit 592229d. The RTL,
 the testbench and the locked limits are those of 1.1, and the abstract and
-pin order of the hand-off equal 1.1's.
+pin order of the hand-off equal 1.1's. `runs/signoff.csv` holds the figures
+of r17's database from one `signoff run --record` per level.
 
 ## Targets
 
@@ -87,8 +88,6 @@ Open (listed in `tb/pending` where they are targets):
 - The timing models leave the derate off the clock network and hold the
   late clock-to-output only, so the top times hold on the `pws` outputs
   flat or with the margins of the integration notes.
-- `runs/signoff.csv` is renewed from run r17 by one `--record` run per
-  level after the release run.
 
 ## Build
 
