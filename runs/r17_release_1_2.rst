@@ -234,6 +234,37 @@ more, -1574.2 ps at SS after the first two hold rounds, where the path search
 read +14.5 ps. The stage took its figures from the path search, and the
 sign-off agreed with them.
 
+A copy of the stage, stopped at that note and reading the stage's own SPEF,
+reproduced the reading and traced it. ``sta::worst_slack_vertex`` named
+``axi_rst_entry_n$_DFF_P_/D``, with a stored arrival of 1574.208 ps and a
+stored required time of 0, while ``report_checks -to`` that pin gave a
+required time of 2503.5 ps and a slack of +929.3 ps. 21,889 of 59,894 data
+pins held a required time of exactly 0, every one of them fed from an input
+port (18,823 from ``scan_en``), and TNS read -29,013,559.6 ps. The swaps play
+no part. On the unchanged ``pws`` database the same reading follows from two
+queries that the hold round makes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sequence on the loaded database
+     - ``sta::worst_slack`` at SS
+   * - after loading
+     - +6.015 ps
+   * - a path search ``-from [all_inputs -no_clocks]`` alone
+     - +6.015 ps
+   * - that search, then ``get_property slack_max`` on a pin
+     - -1574.208 ps
+   * - then ``sta::find_requireds``
+     - +6.015 ps
+
+``report_worst_slack``, ``report_wns`` and ``report_tns`` read the same wrong
+figures, while ``report_checks`` and the path search are right. The OpenSTA
+source is not installed, so the mechanism inside it was not read. A copy of
+the stage with ``sta::find_requireds`` ahead of the reading read +14.52 ps
+after each round, with the same swaps and figures as the stage's log through
+the second hold round. The stage itself is unchanged.
+
 After the release run, one ``signoff run --record`` per level on r17's
 build (two clones of 5e1e790 side by side, 6 jobs each, 56 min) renewed
 ``runs/signoff.csv``. Both passed, and the file takes the ``pws`` rows of

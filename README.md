@@ -81,10 +81,14 @@ Open (listed in `tb/pending` where they are targets):
   does not report its output-port figures, so they were not compared with
   the sign-off's (+133.7 ps of setup at SS and +29.8 ps of hold at FF at the
   worst output port of `pws_leakage` in run r17).
-- `sta::worst_slack` gives a figure far below any path that the path search
-  finds after some hold swaps (-1574.2 ps in r17). The swap stage takes its
-  figures from the path search and notes any such disagreement. The cause
-  has not been found.
+- In the swap stage, `sta::worst_slack` read -1574.2 ps after the hold
+  rounds, while the path search read +14.5 ps. The cause lies in OpenSTA
+  (run record r17): a path search from the input ports, followed by a pin
+  slack query, leaves required times of 0 on 21,889 data pins fed from
+  inputs, and the tracked worst slack then reads 0 minus their arrival.
+  `sta::find_requireds` before the reading puts it right. The stage takes
+  every figure from the path search, so only its log note is wrong, and the
+  fix is not applied because the stage has not been rerun with it.
 - The timing models leave the derate off the clock network and hold the
   late clock-to-output only, so the top times hold on the `pws` outputs
   flat or with the margins of the integration notes.
