@@ -81,8 +81,9 @@ leakage swaps of release 1.1 run again on it. Both levels are signed off
   hand-off views are written with the committed pin order
   (``doc/pws_pins.txt``) as a reference, and their read-back fails where a
   pin moves. In run r17 the abstract ``pws.lef`` and ``pws_pins.txt`` of
-  ``pws_leakage`` equal those of release 1.1 byte for byte. The supply straps and the reserved M7 tracks are those of the
-  floorplan, which did not change.
+  ``pws_leakage`` equal those of release 1.1 byte for byte. The supply
+  straps and the reserved M7 tracks are those of the floorplan, which did
+  not change.
 - The scan chains keep their ports, but their lengths and inversions change
   (section Scan).
 - The timing margins at the ports must be taken from the 1.2 views. The

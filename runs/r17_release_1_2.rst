@@ -55,6 +55,11 @@ and 259d88a (figures of the swap stage from the path search).
      - 23.9
      - 112,667 swaps, setup +12.1 ps at SS, hold +12.5 ps at FF, leakage 0.690 mW (own)
 
+The build is the full design: 114,135 synthesised cells with 18,823
+registers, and all 24 register files (16 ``fakeregfile_64x64`` and 8
+``fakeregfile_128x64``, counted on the final database and judged by the
+sign-off's macro check).
+
 The flow took 2 h 43 min from synthesis to the ``pws`` GDS, against 3 h
 18 min in r16, mostly because detailed routing took 90 min against 110.
 
@@ -63,8 +68,9 @@ Hold-repair cells
 
 The census (``flow/scripts/hold_buffers.tcl``) of the final ``pws``
 database counts 2,940 hold cells of 299.97 um2: 2,937 HB4xp67 and 3 BUFx2.
-The repair after the tree inserted 1,975 and global route 965, the same as
-the unrouted build of 8efe36a in the trial's record.
+The repair after the tree inserted 1,975 (its log) and global route the
+other 965, whose log counts 244 insertions, the same totals as the unrouted
+build of 8efe36a in the trial's record.
 
 .. list-table::
    :header-rows: 1

@@ -20,10 +20,12 @@ of r17's database from one `signoff run --record` per level.
 
 ## Targets
 
-Release 1.2 figures are from run r17 (run record r17), the sign-off unless a
-row names another source. Release 1.1 figures are from run r15 (sign-off at
-9a2d5ea) and, for the hold cells, run r13. Figures that rest on the register
-files' typical-only views are estimates.
+Release 1.2 figures are from run r17 at commit 592229d (run record r17),
+the sign-off unless a row names another source. Release 1.1 figures are from
+run r15 (sign-off at 9a2d5ea), the hold cells from run r13 (16f119b), the
+1.0 setup figure from run r12 (5c32df7) and the router memory from run r14
+(66e8ede). Figures that rest on the register files' typical-only views are
+estimates.
 
 | Target | Specification | Release 1.2 (r17, signed off) | Release 1.1 (r15, signed off) |
 |---|---|---|---|
@@ -118,7 +120,8 @@ Debian package rumur. The detailed router peaks at about 45 to 48 GB, so
 
 Each stage writes a database under `build/flow/` and runs again only when the
 content of its inputs changes. Release 1.2 builds from commit 592229d, and
-releases 1.0 and 1.1 from commit 9a2d5ea. Open items stand in `tb/pending`. The folders hold the RTL (`rtl/`),
+releases 1.0 and 1.1 from commit 9a2d5ea. Open items stand in `tb/pending`.
+The folders hold the RTL (`rtl/`),
 the testbench, models and own simulations (`tb/`), the Murphi models
 (`model/`), the flow with its constraints and own checks (`flow/`), the
 leakage stage (`eco/`), the sign-off configurations (`signoff/`), the
