@@ -63,7 +63,7 @@ through the clock trees, the slew repair by threshold swaps after routing,
 the swap stage's correction for output ports, and the release in one command
 (`make release`).
 
-Open (listed in `tb/pending` where they are targets):
+Open (listed in `tb/pending` where they are targets: cell count, router memory, repeatable build):
 
 - The cell count misses its target by 55. Hold cells fell by 6,152 against
   release 1.0, but setup and long-wire repair placed 55 more other cells
