@@ -5,6 +5,13 @@ source $::env(FLOW_DIR)/scripts/routing.tcl
 read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/scripts/dont_use.tcl
 
+# synthesis buffers
+# Synthesis buffers every net of more than a few loads against its own delay estimate. Those buffers are taken out
+# before placement, and repair_design and the setup repairs buffer again where the placed netlist needs it.
+set buffers [llength [get_cells -hierarchical -filter "ref_name =~ BUF*"]]
+remove_buffers
+puts "synthesis buffers removed: [expr {$buffers - [llength [get_cells -hierarchical -filter "ref_name =~ BUF*"]]}] of $buffers"
+
 # port buffers, the scan ports once their chains are stitched
 set port_buffer_skip scan_*
 source $::env(FLOW_DIR)/scripts/port_buffers.tcl

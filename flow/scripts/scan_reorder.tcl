@@ -18,31 +18,39 @@ proc is_scan_flop {inst} {
   return [string match SDFH* [[$inst getMaster] getName]]
 }
 
-# the next chain element on a net, through buffers, which are collected for removal
+# the next chain element on a net, through buffers, whose path to it is collected for removal
+# Repair may split a flop's output net over several buffers, so every branch is searched.
 proc next_element {net end} {
   global stale_buffers
-  while {1} {
-    if {$net eq $end} {
-      return end
-    }
-    set next ""
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
-        return $inst
+  set first $net
+  set frontier [list [list $net {}]]
+  while {[llength $frontier]} {
+    set branches {}
+    foreach item $frontier {
+      lassign $item net path
+      if {$net eq $end} {
+        lappend stale_buffers {*}$path
+        return end
       }
-      if {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
-        set next $inst
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
+          lappend stale_buffers {*}$path
+          return $inst
+        }
+        if {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend branches [list $output [concat $path [list $inst]]]
+          }
+        }
       }
     }
-    if {$next eq ""} {
-      error "scan chain breaks at net [$net getName]"
-    }
-    lappend stale_buffers $next
-    set net [[$next findITerm Y] getNet]
+    set frontier $branches
   }
+  error "scan chain breaks at net [$first getName]"
 }
 
 # a scan port's own buffer stays in place, and the chain runs between the two port buffers
