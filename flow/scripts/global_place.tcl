@@ -6,11 +6,26 @@ read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/scripts/dont_use.tcl
 
 # synthesis buffers
-# Synthesis buffers every net of more than a few loads against its own delay estimate. Those buffers are taken out
-# before placement, and repair_design and the setup repairs buffer again where the placed netlist needs it.
+# Synthesis buffers that drive a single pin only add a stage, so they are taken out before placement. Those that
+# split a net's loads stay: repair_design rebuilt such nets as chains of load buffers, 380 ps on a crossing path
+# from the AXI registers into the banks (run r18).
+set single_load {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ BUF*"] {
+  set output [[[sta::sta_to_db_inst $cell] findITerm Y] getNet]
+  if {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] == 2} {
+    lappend single_load $cell
+  }
+}
+# remove_buffers without a match takes out every buffer
 set buffers [llength [get_cells -hierarchical -filter "ref_name =~ BUF*"]]
-remove_buffers
-puts "synthesis buffers removed: [expr {$buffers - [llength [get_cells -hierarchical -filter "ref_name =~ BUF*"]]}] of $buffers"
+if {[llength $single_load]} {
+  remove_buffers {*}$single_load
+}
+set removed [expr {$buffers - [llength [get_cells -hierarchical -filter "ref_name =~ BUF*"]]}]
+if {$removed != [llength $single_load]} {
+  error "remove_buffers took $removed buffers for [llength $single_load] with a single load"
+}
+puts "synthesis buffers with a single load removed: $removed of $buffers"
 
 # port buffers, the scan ports once their chains are stitched
 set port_buffer_skip scan_*

@@ -63,6 +63,9 @@ stage_errors() {
   stage unclocked_design.tcl
   stopped_with "path search on a design without clocks" $? $bad/unclocked_design.log \
     'no timed path at the slow corner'
+  stage buffer_removal.tcl
+  stopped_with "buffer removal that takes every buffer" $? $bad/buffer_removal.log \
+    'remove_buffers took [0-9]+ buffers for [0-9]+ with a single load'
   stage broken_scan_chain.tcl SOURCE_DB=$tree_db SDC=$root/flow/constraints/flow.sdc
   local status=$?
   local cut=$(sed -n 's/^scan input of .* cut from net //p' $bad/broken_scan_chain.log | sed 's/[][\.*^$+?(){}|]/\\&/g')
