@@ -171,6 +171,15 @@ fakeregfile macros' abstract, typical-only views, so they are estimates.
      - 0
      - 0 router violations, DRC pass
      - 18,220.5, 2,940 hold cells of 300.0 um2
+   * - r18
+     - 14ec4d0
+     - trial without the synthesis buffers from an empty build folder: ``make signoff SIGNOFF_FLAGS=--record``, stopped after the sign-off of ``pws`` (fails setup at SS); a second trial of 62371d1, with only the single-load synthesis buffers removed, to global route; router memory and IR probes
+     - -8.5 (``pws``, SS)
+     - -8.5
+     - +2.2 (``pws``, FF)
+     - 0
+     - 0 router violations, DRC pass
+     - 18,245, 120,522 placed cells
 
 Records: r01 First synthesis at WINDOW_DEPTH 4, r02 Synthesis and floorplan at
 WINDOW_DEPTH 2, r03 Placement with timing repair at WINDOW_DEPTH 2, r04
@@ -181,7 +190,8 @@ database, r09 Routed block and the whole sign-off run, r10 Engineering change on
 routed block, trial, r11 Closure rerun from global placement, r12 Release
 1.0, r13 Leakage swaps on the release 1.0 database, r14 Release run of 1.1, r15
 Release run of 1.1 with the port budgets as the sign-off states them, r16
-Release 1.2 trial, r17 Release 1.2: the release run. From r05 on, timing is with propagated clocks.
+Release 1.2 trial, r17 Release 1.2: the release run, r18 Synthesis buffers
+taken out: trial. From r05 on, timing is with propagated clocks.
 
 From r09 on, timing is from sign-off's own extraction and run; the
 register files' paths still rest on their typical-only views.

@@ -209,7 +209,7 @@ Three changes did not bring the peak under 40 GB: the allocator's settings
 (run r11), the thread count (r07, r11 and the probe above), and 5,708 fewer
 cells in this run (peak 1.6 GB lower). Passing the routing layers to the
 router directly is refused (DRT-0509), and the router already takes M2 to M7
-from ``set_routing_layers``. The custom M7 grid with its 420 obstructions and
+from ``set_routing_layers``. The custom M7 grid with its 1,260 obstructions and
 the register files' pin access were not tried. The router still needs the
 swap that ``flow/scripts/memory_guard.sh`` adds.
 

@@ -67,17 +67,25 @@ Open (listed in `tb/pending` where they are targets: cell count, router memory, 
 
 - The cell count misses its target by 55. Hold cells fell by 6,152 against
   release 1.0, but setup and long-wire repair placed 55 more other cells
-  than 1.0 did, and no change to that repair was tried.
+  than 1.0 did. Synthesis leaves 9,659 buffers in the netlist. Removing all
+  of them (run r18) gave 120,522 placed cells, 5,281 under the target, but
+  `repair_design` rebuilt a fan-out net of the AXI registers as a chain of
+  load buffers, and one crossing missed setup by 8.5 ps after routing. The
+  head removes only the 1,477 with a single load, which gave 124,618 placed
+  cells at global route in a trial and has not been routed in a full run
+  (run record r18).
 - The router peaks at 46.0 GB, with swap added by
-  `flow/scripts/memory_guard.sh`. The memory is held by live data and grows
-  with the routed fraction of the die in the first pass, whatever the thread
-  count or allocator (run record r16). Three attempts did not bring it under
-  40 GB, and the M7 grid and pin access at the register files were not
-  tried.
-- Global routing of two builds gave equal guides and equal DEF, but the
-  databases differ in 24 bytes of data that neither carries, not traced.
-  Detailed routing of two builds was not compared, so router figures may
-  move between builds.
+  `flow/scripts/memory_guard.sh`. A heap profile (run record r18) puts most
+  of it in design-rule geometry that finished workers keep until their
+  batch ends, much of it built from the 3.9 million cuts of the M1 to M2
+  rail vias. A quarter of those cuts lowered the first batch's peak by 28%
+  in a probe, and left the sign-off's IR figure unchanged on an edited copy
+  of r17's database. The head's power grid has them, not yet routed in a
+  full run. The M7 grid had no effect.
+- Two builds at one commit are equal through global route, apart from
+  pin-access data that the tool recomputes a varying number of times during
+  the repairs and that the router computes anew. Detailed routing of two
+  builds was not compared, so router figures may move between builds.
 - The swap stage's correction for output ports follows the reference
   register's early arrival for setup and late arrival for hold. The stage
   does not report its output-port figures, so they were not compared with
@@ -109,7 +117,7 @@ Debian package rumur. The detailed router peaks at about 45 to 48 GB, so
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | the function checks of the sign-off (`--only lock,design,bench,coverage,mutants`), the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and the four-state run |
-| `make release` | the release in one command: both levels from the committed files to GDS, `signoff run --release` on each, the hand-off views of `pws_leakage` with their read-back, the own checks, scan and four-state runs and the hold-buffer census of both levels (about 5 h 40 min) |
+| `make release` | the release in one command: both levels from the committed files to GDS, `signoff run --release` on each, the hand-off views of `pws_leakage` with their read-back, the own checks, scan and four-state runs and the hold-buffer census of both levels (about 4 h; run r17 took 3 h 59 min) |
 | `make record` | renews the figures of both levels in `runs/signoff.csv`, one `signoff run --record` after the other |
 | `make signoff` | as `make release` with the ordinary sign-off runs |
 | `make place`, `make cts`, `make route`, `make final`, `make leakage` | the flow up to each stage: placement, clock trees, routing, the `pws` GDS, the `pws_leakage` GDS |
@@ -120,7 +128,9 @@ Debian package rumur. The detailed router peaks at about 45 to 48 GB, so
 
 Each stage writes a database under `build/flow/` and runs again only when the
 content of its inputs changes. Release 1.2 builds from commit 592229d, and
-releases 1.0 and 1.1 from commit 9a2d5ea. Open items stand in `tb/pending`.
+releases 1.0 and 1.1 from commit 9a2d5ea. The head's flow differs from
+release 1.2's in the synthesis buffers that global placement removes and in
+the pitch of the rail vias, and has not been signed off. Open items stand in `tb/pending`.
 The folders hold the RTL (`rtl/`),
 the testbench, models and own simulations (`tb/`), the Murphi models
 (`model/`), the flow with its constraints and own checks (`flow/`), the
