@@ -17,8 +17,12 @@ chain of ``flow/checks/bad`` still stops it with its message (3 stage errors
 caught, 0 missed, in 27 s).
 
 A first trial of 14ec4d0 took r17's power-grid database and ran to global
-route. Run r18 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
-of 14ec4d0 with an empty build folder, started at 20:03 and not restarted.
+route. Run r18 built 14ec4d0 in a fresh clone with an empty build folder,
+started at 20:03: ``make`` of the global-route database, then ``make signoff
+SIGNOFF_FLAGS=--record`` on the same folder, which ran every later stage. It
+is the full design: 114,135 synthesised cells, 80,440 timed endpoints and all
+24 register files (16 ``fakeregfile_64x64`` and 8 ``fakeregfile_128x64``,
+counted on the final database).
 
 Stages
 ------
@@ -115,7 +119,8 @@ of wire. The fewer cells saved neither area nor power, since the load and
 wire buffers that replaced the synthesis buffers are larger. The run was
 then stopped: the swap stage of ``pws_leakage`` had ended (setup +12.3 ps at
 SS, hold +8.4 ps at FF, leakage 0.686 mW in its own figures), but its sign-off, the hand-off views and the later
-checks were not run, and ``runs/signoff.csv`` was not renewed from it.
+checks were not run. The ``--record`` run rewrote the ``pws`` rows of the
+clone's ``runs/signoff.csv``, and that file was not committed.
 
 So removing every synthesis buffer trades the buffers that follow the
 hierarchy for chains built without it.

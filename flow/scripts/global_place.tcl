@@ -7,8 +7,8 @@ source $::env(FLOW_DIR)/scripts/dont_use.tcl
 
 # synthesis buffers
 # Synthesis buffers that drive a single pin only add a stage, so they are taken out before placement. Those that
-# split a net's loads stay: repair_design rebuilt such nets as chains of load buffers, 380 ps on a crossing path
-# from the AXI registers into the banks (run r18).
+# split a net's loads stay: repair_design rebuilt such nets as chains of load buffers, about 330 ps on a crossing
+# path from the AXI registers into the banks (run r18).
 set single_load {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ BUF*"] {
   set output [[[sta::sta_to_db_inst $cell] findITerm Y] getNet]

@@ -66,7 +66,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch $m7_pair_pitch \
   -offset [expr {$m7_first - $core_x0}] -starts_with POWER
 # The rail vias between M1 and M2 are cut at four times the minimum pitch. At the minimum, their 3.9 million cuts
-# made up most of the detailed router's design-rule geometry (run r18), and the rail drop is far below that of the
+# were the largest part of the detailed router's design-rule geometry (run r18), and the rail drop is far below that of the
 # register files' supplies.
 add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.144 0.144}
 add_pdn_connect -grid core -layers {M2 M5}
