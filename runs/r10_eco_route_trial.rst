@@ -78,7 +78,8 @@ own pins without a via. ``eco_route.tcl`` now routes those nets again with
 the changed ones. The full incremental route with this step has not been
 run, and the release of neighbouring nets within 1 um, which served no
 purpose against this error, is still in the script. The script is no longer
-a make target.
+a make target. It was removed from the flow after run r18; its last version
+is that of commit bfb3d18.
 
 Two earlier trials failed on the order of the steps: ``buffer_ports`` on every
 port put buffers on 671 ports where 294 needed one, and ``repair_design``
