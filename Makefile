@@ -241,6 +241,9 @@ handoff: $(LEAKAGE)/6_final.gds
 SIGNOFF_FLAGS ?=
 LEAKAGE_SIGNOFF_FLAGS ?=
 HANDOFF_1_0 := $(BUILD)/handoff_1.0
+# Make runs a recipe line that names $(MAKE) even under -n, and the line below that builds the leakage level also
+# starts both sign-off runs, so it names the same command through a variable of its own: make -n signoff prints it.
+LEAKAGE_BUILD = $(MAKE) --no-print-directory $(LEAKAGE)/6_final.gds
 signoff:
 	@$(MAKE) --no-print-directory $(BUILD)/6_final.gds
 	@mkdir -p $(LOGS)
@@ -249,7 +252,7 @@ signoff:
 	rm -f $(LOGS)/signoff.done; \
 	{ signoff run signoff/pws.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pws > $(LOGS)/signoff.log 2>&1; \
 	  status=$$?; touch $(LOGS)/signoff.done; exit $$status; } & pws_job=$$!; \
-	if ! $(MAKE) --no-print-directory $(LEAKAGE)/6_final.gds > $(LOGS)/make_leakage.log 2>&1; then \
+	if ! $(LEAKAGE_BUILD) > $(LOGS)/make_leakage.log 2>&1; then \
 	  tail -n 20 $(LOGS)/make_leakage.log; \
 	  wait $$pws_job || count "signoff 1.0"; \
 	  tail -n 40 $(LOGS)/signoff.log; \
