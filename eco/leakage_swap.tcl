@@ -285,7 +285,9 @@ proc port_margin {type corner} {
 # worst slack of the path search, one path for each group
 # After a few hold swaps, sta::worst_slack gave -1505.5 ps (run r15) and -1574.6 ps (run r16) at the slow corner,
 # where the path search of every group found no path under +13.2 ps, and a later reading agreed again. The figures
-# here come from the path search that the repairs use.
+# here come from the path search that the repairs use. The cause (run record r17): a path search from the input
+# ports followed by a pin slack query leaves required times of 0 on the data pins fed from inputs, and the tracked
+# worst slack then reads 0 minus their arrival; sta::find_requireds before the reading puts it right (log_figures).
 proc searched_worst_slack {type corner} {
   set worst 1e30
   foreach path [find_timing_paths -path_delay $type -corner $corner -group_path_count 1 -endpoint_path_count 1] {
@@ -308,6 +310,38 @@ proc stated_worst_slack {type corner} {
     }
   }
   return $worst
+}
+
+# worst slack at the corner of the paths from the input ports (side input) or into the output ports (side output),
+# as the sign-off states them, with port_correction
+proc port_worst_slack {type corner side} {
+  set search [expr {$side eq "input" ? [list -from [all_inputs -no_clocks]] : [list -to [all_outputs]]}]
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $type -corner $corner {*}$search -group_path_count 1 \
+                  -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  if {$worst == 1e30} {
+    error "no timed path at the $corner corner from or to the $side ports"
+  }
+  set slack_max [expr {$worst + [port_margin $type $corner]}]
+  foreach path [find_timing_paths -path_delay $type -corner $corner {*}$search -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $slack_max] {
+    set worst [expr {min($worst, [get_property $path slack] + [port_correction $path $type $corner])}]
+  }
+  return $worst
+}
+
+# the port figures of the report, read before and after the swaps only
+proc port_figures {} {
+  set result {}
+  foreach corner $::corners {
+    foreach side {input output} {
+      dict set result setup_${side}_$corner [port_worst_slack max $corner $side]
+      dict set result hold_${side}_$corner [port_worst_slack min $corner $side]
+    }
+  }
+  return $result
 }
 
 proc figures {} {
@@ -407,6 +441,7 @@ proc hold_misses {corner} {
 
 proc log_figures {label} {
   set now [figures]
+  sta::find_requireds
   set tracked [sta::worst_slack -corner slow -max]
   if {abs($tracked - [searched_worst_slack max slow]) > 1.0} {
     puts [format "note: sta::worst_slack %.1f ps at the slow corner after %s, the path search %.1f ps" $tracked $label \
@@ -421,6 +456,7 @@ proc log_figures {label} {
 
 update_port_offsets "before the swaps"
 set before [log_figures before]
+set ports_before [port_figures]
 
 # setup
 # A failing path gets its slowest stages one flavour faster until 15% of their delay covers its shortfall, as in the
@@ -704,6 +740,7 @@ for {set pass 1} {1} {incr pass} {
 set loop_setup [stated_worst_slack max slow]
 annotate
 set after [log_figures after]
+set ports_after [port_figures]
 if {abs([dict get $after setup_slow] - $loop_setup) > 0.1} {
   error [format "setup WNS is %.2f ps on the SPEF read again and %.2f ps in the rounds" [dict get $after setup_slow] $loop_setup]
 }
@@ -740,6 +777,14 @@ foreach corner $corners {
 }
 foreach corner $corners {
   puts $report [format "%-36s %10.1f %10.1f" "hold WNS, $corner (ps)" [dict get $before hold_$corner] [dict get $after hold_$corner]]
+}
+foreach side {input output} label {"from inputs" "to outputs"} {
+  foreach type {setup hold} {
+    foreach corner $corners {
+      puts $report [format "%-36s %10.1f %10.1f" "$type WNS $label, $corner (ps)" \
+        [dict get $ports_before ${type}_${side}_$corner] [dict get $ports_after ${type}_${side}_$corner]]
+    }
+  }
 }
 puts $report [format "%-36s %10.3f %10.3f" "standard-cell leakage, slow (mW)" [dict get $before leakage] [dict get $after leakage]]
 foreach vt {SL L R} label {SLVT LVT RVT} {
