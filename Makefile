@@ -122,9 +122,9 @@ $(BUILD)/cts.odb: $(BUILD)/cts_repair.md5 $(BUILD)/cts_tree.odb
 $(BUILD)/global_route.odb: $(BUILD)/global_route.md5 $(BUILD)/cts.odb
 	$(OPENROAD) flow/scripts/global_route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
 
-# The router's result depends on its thread count, which is fixed here. It peaked at 46.1 GB at 12 threads, so
-# nothing else may run beside it on a 47 GB machine, and the memory guard adds swap where memory is short. The peak
-# resident size is recorded at the end of the log.
+# The router's result depends on its thread count, which is fixed here. It peaked at 36.6 GB at 12 threads (run
+# r19), so nothing large may run beside it on a 47 GB machine, and the memory guard adds swap where memory is short.
+# The peak resident size is recorded at the end of the log.
 ROUTE_CORES := 12
 $(BUILD)/detail_route.odb: $(BUILD)/detail_route.md5 $(BUILD)/global_route.odb
 	bash flow/scripts/memory_guard.sh

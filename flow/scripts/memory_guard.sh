@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# Detailed routing of the block peaked at 46.1 GB of resident memory (run r09) on a machine with 47 GB. Memory and
-# swap together must reach ROUTE_MEMORY_GB before the router starts; where they don't, a swap file makes up the
-# difference, since a router killed for memory loses the whole stage.
+# Detailed routing of the block peaked at 46.1 GB of resident memory (run r09) on a machine with 47 GB, and with the
+# M1 to M2 rail vias at 0.144 um pitch at 36,592,316 kB (34.9 GiB, run r19) with no page swapped. Memory and swap
+# together must reach ROUTE_MEMORY_GB (GiB) before the router starts, 44 by default, r19's peak and a quarter more;
+# where they don't, a swap file makes up the difference, since a router killed for memory loses the whole stage.
 set -euo pipefail
 
-need_gb=${ROUTE_MEMORY_GB:-64}
+need_gb=${ROUTE_MEMORY_GB:-44}
 swap_file=${ROUTE_SWAP_FILE:-/var/cache/pws-route-swap}
 
 total_kb() {
