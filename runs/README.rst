@@ -180,6 +180,15 @@ fakeregfile macros' abstract, typical-only views, so they are estimates.
      - 0
      - 0 router violations, DRC pass
      - 18,245, 120,522 placed cells
+   * - r19
+     - e7a1fbd
+     - the head from an empty build folder: ``make signoff SIGNOFF_FLAGS=--record``, both levels to GDS and signed off (SIGNOFF PASS for both, not with ``--release``), hand-off views read back, own checks, scan and four-state runs; a second build to global route
+     - +6.8 (``pws``, SS), +12.4 (``pws_leakage``)
+     - 0
+     - +5.8 (``pws``, FF), +12.9 (``pws_leakage``, FF)
+     - 0
+     - 0 router violations, DRC pass
+     - 18,190, 124,618 placed cells, 2,721 hold cells of 277.65 um2
 
 Records: r01 First synthesis at WINDOW_DEPTH 4, r02 Synthesis and floorplan at
 WINDOW_DEPTH 2, r03 Placement with timing repair at WINDOW_DEPTH 2, r04
@@ -191,7 +200,8 @@ routed block, trial, r11 Closure rerun from global placement, r12 Release
 1.0, r13 Leakage swaps on the release 1.0 database, r14 Release run of 1.1, r15
 Release run of 1.1 with the port budgets as the sign-off states them, r16
 Release 1.2 trial, r17 Release 1.2: the release run, r18 Synthesis buffers
-taken out: trial. From r05 on, timing is with propagated clocks.
+taken out: trial, r19 Sign-off of the head: single-load buffers removed,
+thinner rail vias. From r05 on, timing is with propagated clocks.
 
 From r09 on, timing is from sign-off's own extraction and run; the
 register files' paths still rest on their typical-only views.
