@@ -271,7 +271,15 @@ The stage reads setup at SS 3.7 ps above the sign-off and hold at FF 3.9 ps
 below it. The output ports stay far from every target, with at least
 137.6 ps of setup and 44.8 ps of hold in the sign-off.
 
-The log of r19's own stage held no wrong worst-slack note this time.
+The log of r19's own stage held no wrong worst-slack note this time. A
+probe on r19's final ``pws`` database with the stage's libraries and SPEF
+repeated the sequence of run record r17 on a fresh load, a path search from
+the input ports and then a pin slack query. ``sta::worst_slack`` stayed at
++6.84 ps, and ``sta::find_requireds`` changed none of the slack readings of
+200 endpoints fed from inputs. The stage's choice of cells to slow reads pin
+slacks, so in the runs where the wrong reading did occur it may have kept
+some cells fed from inputs faster than needed. Pin slacks were not read in
+those runs.
 
 Not done
 --------

@@ -97,7 +97,9 @@ Open (listed in `tb/pending` where they are targets: cell count, router memory, 
   figure from the path search and runs `sta::find_requireds` ahead of its
   tracked reading. Its choice of cells to slow reads pin slacks, which may
   carry the same stale times and would then keep some cells fed from inputs
-  faster than needed. This costs leakage only and was not measured.
+  faster than needed, at a cost in leakage only. On r19's final `pws`
+  database that sequence did not give the wrong reading (run record r19),
+  and for the runs where it did, pin slacks were not read.
 - The timing models leave the derate off the clock network and hold the
   late clock-to-output only, so the top times hold on the `pws` outputs
   flat or with the margins of the integration notes.
