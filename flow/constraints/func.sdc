@@ -24,9 +24,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# the register files have a typical view only, so their delays take 10% either way
+# the register files have a typical view only (specification, Sizes and margins): their delays take 10% either way,
+# and their setup and hold requirements both grow by 10%, which a check derate of 1.10 gives on the early (hold) and
+# the late (setup) check, as a cell-delay derate leaves check arcs alone
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_*]
 
 # scan shift is off in the functional mode
 set_case_analysis 0 [get_ports scan_en]
