@@ -54,9 +54,13 @@ Runs
    * - Run
      - Stimulus and own checks
    * - ``workload``
-     - Evenly hashed traffic with four requests a line and walks of 20 to 80
-       cycles. The intake over 2,500 cycles must be at least five requests a
-       cycle.
+     - Evenly hashed traffic: 12 lines in use, each new line drawn at random
+       so that its bank and set are what the hash gives, four requests a line
+       from slices at full credit rate, and walks of 20 to 80 cycles. It
+       prints the intake over 2,500 cycles after 500 of warm-up as ``FIGURE
+       requests_per_cycle``, which the sign-off's goal holds to at least
+       five, and the banks without a waiting request and the full ingress
+       queues, averaged over the same cycles.
    * - ``random``
      - Random traffic over changing sets of lines, with writes of the
        weights and the age threshold
