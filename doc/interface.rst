@@ -315,7 +315,8 @@ Walker completions
 A completion is transferred at edge E1 when ``wlk_cpl_valid[p]`` and
 ``wlk_cpl_ready[p]`` are both high. A completion offered while its ready is
 low must stay on the pins until it is transferred. ``wlk_cpl_ready[0]`` is
-high outside reset.
+high outside reset. Both bits of ``wlk_cpl_ready`` rise at edge R+3 after a
+core reset (specification, section Resets).
 
 Two completions conflict when their group IDs share a bank (``group[9:7]``) or
 a head slice (``group[6:4]``). The block delivers at most one completion per
@@ -460,7 +461,8 @@ Requests that meet
    * - No walker credit on either port
      - Ready groups wait and can still be joined.
    * - A read and a write of one register in progress together
-     - The read returns the old or the new value.
+     - The read returns the old or the new value. A write is in progress from
+       the later of its address and data transfers until its response.
 
 AXI4-Lite
 ---------
@@ -482,7 +484,8 @@ the value that the counter held at some edge between the read address transfer
 and the read data transfer. Writing 1 to CLEAR_COUNTERS, with byte 0 strobed,
 clears all counters for one ``clk_axi`` cycle, and events in that cycle are
 not counted. Counters are cleared by the core reset and not by the AXI reset.
-Once no request is between capture and update, REQ_CAPTURED equals the sum of
+Once no request is between capture and update, and none was when the
+counters were last cleared, REQ_CAPTURED equals the sum of
 GROUP_CREATED, REQ_JOINED and REQ_RETRIED. WALK_COMPLETED counts each walker
 completion transferred, dropped ones included.
 

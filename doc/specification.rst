@@ -20,9 +20,11 @@ preference. When a walk completes, its bank sends the first member straight to
 its slice and then drains the other members through a completion crossbar.
 
 Peak intake is eight requests a cycle, at most one per slice and one per bank.
-On an evenly hashed workload with four requests per line the block must
-sustain at least five accepted requests a cycle, which the testbench's
-workload run reports as ``FIGURE requests_per_cycle``.
+On an evenly hashed workload with four requests per line (each new line drawn
+at random, so that its bank and set are what the hash gives, with 12 lines in
+use and walks of 20 to 80 cycles) the block must sustain at least five
+accepted requests a cycle, which the testbench's workload run reports as
+``FIGURE requests_per_cycle``.
 
 The ports, the formats seen at them and the outcome wherever requests meet are
 given in the interface specification.
@@ -242,7 +244,8 @@ and stays set.
 
 The selector keeps the leaf pages ``{ctx, vpn[35:9]}`` of the last eight
 walker requests, taken from the walker request port registers, and broadcasts
-them with their valid bits. A directory match compares the top 26 bits,
+them with their valid bits. Of two requests in one cycle, the one on port 1
+counts as the older. A directory match compares the top 26 bits,
 ``{ctx, vpn[35:18]}``. Each bank registers, for each window entry, a leaf
 match and a directory match against the history and forms a 16-bit key.
 
@@ -251,8 +254,8 @@ match and a directory match against the history and forms a 16-bit key.
    score = LEAF_WEIGHT * leaf_match + DIR_WEIGHT * dir_match
    key   = {old, old ? 5'd0 : score[4:0], age[9:0]}
 
-Each bank presents one registered candidate, its window entry with the highest
-key, the older entry on a tie. A bank without a closed-group credit presents
+Each bank presents one registered candidate: of its window entries with the
+highest ``{old, score}``, the oldest, with its key. A bank without a closed-group credit presents
 none. The selector grants up to two banks a cycle, the two highest keys with
 ties broken by a rotating bank order, each on a walker port for which it holds
 a walker credit. It keeps an 8-bit credit counter per walker port, which
@@ -274,6 +277,9 @@ candidate at that time is stale.
        a ready credit
    * - S3
      - walker request port register loaded
+
+A grant at S1 sees every change of the windows, the history, the old bits and
+the configuration made at or before edge S1-3.
 
 Drain
 -----
@@ -478,8 +484,8 @@ valid bits. They are low from edge F+1, and the ports ignore every request,
 walker credit and walker completion sampled from F+1 to R. The core logic is
 reset at the edges from F+3 to R+2 and runs from R+3.
 
-A core reset alone discards every request in the block and clears the
-counters. The configuration registers keep their values. The TLB slices and
+A core reset alone discards every request in the block, empties the issue
+history and clears the counters. The configuration registers keep their values. The TLB slices and
 the walker pool are reset with ``rst_n`` and drop all outstanding requests and
 walks.
 
@@ -494,7 +500,7 @@ at the first edge of the core reset would be low only from the next
 
 After the reset the block opens its links itself.
 
-- ``wlk_cpl_ready[0]`` rises at edge R+3. The walker pool sends walker credits
+- Both bits of ``wlk_cpl_ready`` rise at edge R+3. The walker pool sends walker credits
   only while ``wlk_cpl_ready[0]`` is high, and the block holds no walker
   credit before.
 - ``tlb_req_credit`` is high, with tag 0, on all slices in the six cycles that
@@ -505,9 +511,10 @@ After the reset the block opens its links itself.
   would merge its credit with an initial one.
 
 ``rst_n`` must be held low for at least four ``clk`` cycles (two ``clk_axi``
-cycles), the length at which the testbench applies it. The block itself would
-need one, because each core flip-flop needs a single reset edge and the AXI
-readies follow the core reset at any length.
+cycles), the length at which the testbench applies it. The block itself needs
+three, so that the core is first reset no later than edge R: the port-side
+flip-flops leave reset at edge R+1 and load from the core's state, which after
+a shorter reset would still hold the discarded traffic.
 
 AXI reset
 ~~~~~~~~~
@@ -516,7 +523,8 @@ AXI reset
 register. The AXI slave and the configuration registers are reset at the
 ``clk_axi`` edges from G+2 to H+1. The configuration registers then hold their
 reset values, ``bvalid`` and ``rvalid`` are low, and a transfer in progress
-ends without a response. The readies also take the reset from the entry
+ends without a response. A write whose address and data were both transferred
+before the reset still takes effect. The readies also take the reset from the entry
 register, so no transfer is accepted from edge G+2 to H+2, and the first
 transfer is accepted at edge H+3 at the earliest. An AXI reset alone leaves
 traffic running, and after edge G+2 the selector uses the reset values of the
@@ -702,12 +710,14 @@ The block was synthesized at two window depths.
      - 22,492 um2
 
 ``WINDOW_DEPTH`` is set to 2, the accepted depth (2 to 6) nearest the planned
-size, and the workload run gives the same throughput at both depths. Only the
+size. With the banks of new lines dealt evenly, the workload run gave the
+same throughput at both depths (runs r01 and r02). Only the
 ready queues, windows and history compare shrink, to 31,473 cells for the
 eight banks. The planned size of about 49,000 cells is corrected to the
 synthesized count at depth 2, because the function is neither padded nor cut
-to meet a size. The count as placed, with tie cells and hold buffers, has not
-been recorded yet. SLVT cells are at most 35% of all cells.
+to meet a size. As placed, with tie cells and hold-repair buffers and without
+tap and filler cells, the block holds 124,618 standard cells and the 24 macros
+(run r19). SLVT cells are at most 35% of all cells.
 
 The banks hold about 70% of the cells. The first synthesis divides the block
 as follows.
