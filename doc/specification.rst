@@ -637,6 +637,8 @@ a further 10% derate, and the figures that rest on them are estimates.
      - about 240 ps (estimate)
    * - macro setup, 50 ps typical with 10% derate
      - about 55 ps (estimate)
+   * - macro hold, 50 ps typical with 10% derate
+     - about 55 ps (estimate)
 
 The bank's compare cycle from C3 to C4 starts with a macro read and ends in a
 macro write, which leaves about 730 ps (estimate) for the compare, forwarding
@@ -716,8 +718,8 @@ ready queues, windows and history compare shrink, to 31,473 cells for the
 eight banks. The planned size of about 49,000 cells is corrected to the
 synthesized count at depth 2, because the function is neither padded nor cut
 to meet a size. As placed, with tie cells and hold-repair buffers and without
-tap and filler cells, the block holds 124,618 standard cells and the 24 macros
-(run r19). SLVT cells are at most 35% of all cells.
+tap and filler cells, the block holds 124,832 standard cells and the 24 macros
+(run r20). SLVT cells are at most 35% of all cells.
 
 The banks hold about 70% of the cells. The first synthesis divides the block
 as follows.

@@ -189,6 +189,15 @@ fakeregfile macros' abstract, typical-only views, so they are estimates.
      - 0
      - 0 router violations, DRC pass
      - 18,190, 124,618 placed cells, 2,721 hold cells of 277.65 um2
+   * - r20
+     - 8223aec, c56c795
+     - the register files' check derate and the workload on lines drawn at random, from an empty build folder: ``make leakage`` at 8223aec through the repair after the trees, then ``make signoff SIGNOFF_FLAGS=--record`` at c56c795 from global route on (SIGNOFF OPEN for both levels, the intake goal open), hand-off views read back, own checks, scan and four-state runs
+     - +12.2 (``pws``, SS), +12.2 (``pws_leakage``)
+     - 0
+     - +2.0 (``pws``, FF), +13.5 (``pws_leakage``, FF)
+     - 0
+     - 0 router violations, DRC pass
+     - 18,211.9, 124,832 placed cells, 2,942 hold cells of 300.20 um2
 
 Records: r01 First synthesis at WINDOW_DEPTH 4, r02 Synthesis and floorplan at
 WINDOW_DEPTH 2, r03 Placement with timing repair at WINDOW_DEPTH 2, r04
@@ -201,7 +210,8 @@ routed block, trial, r11 Closure rerun from global placement, r12 Release
 Release run of 1.1 with the port budgets as the sign-off states them, r16
 Release 1.2 trial, r17 Release 1.2: the release run, r18 Synthesis buffers
 taken out: trial, r19 Sign-off of the head: single-load buffers removed,
-thinner rail vias. From r05 on, timing is with propagated clocks.
+thinner rail vias, r20 Register-file check derate, workload on lines drawn at
+random. From r05 on, timing is with propagated clocks.
 
 From r09 on, timing is from sign-off's own extraction and run; the
 register files' paths still rest on their typical-only views.

@@ -17,17 +17,25 @@ one `make release` from an empty build folder at commit 592229d. The RTL,
 the testbench and the locked limits are those of 1.1, and the abstract and
 pin order of the hand-off equal 1.1's.
 
-The head differs from release 1.2 in two flow steps: global placement takes
-out the synthesis buffers with a single load, and the power grid cuts the M1
-to M2 rail vias at 0.144 um pitch. Its build, run r19 at commit e7a1fbd from
-an empty folder, passed the sign-off of both levels with `--record` and
-meets the cell-count and router-memory targets that r17 missed. It has not
-been released, since its sign-off ran without `--release`.
-`runs/signoff.csv` holds r19's figures.
+The head differs from release 1.2 in two flow steps, in its constraints and
+in the testbench's workload run. Global placement takes out the synthesis
+buffers with a single load, and the power grid cuts the M1 to M2 rail vias at
+0.144 um pitch. The register files' setup and hold checks take the
+specification's 10% derate in both modes. The workload run draws each new
+line at random, so that its bank and set are what the hash gives.
+
+The head's build is run r20, from an empty folder. Its stages through the
+clock trees ran at commit 8223aec, and the rest and the sign-off at c56c795,
+which has the same stage inputs. Both levels end SIGNOFF OPEN with one open
+item. On lines drawn at random, the block sustains 4.892 requests a cycle
+against the specification's 5.0. Every other check passes.
+`runs/signoff.csv` holds r20's figures. Releases 1.2 and 1.1 were signed off
+without the register files' check derate, and their margin under it was not
+measured.
 
 ## Targets
 
-The head's figures are from run r19 at commit e7a1fbd (run record r19) and
+The head's figures are from run r20 at commits 8223aec and c56c795 (run record r20) and
 release 1.2 figures from run r17 at commit 592229d (run record r17), the
 sign-off unless a row names another source. Release 1.1 figures are from
 run r15 (sign-off at 9a2d5ea), the hold cells from run r13 (16f119b), the
@@ -35,27 +43,28 @@ run r15 (sign-off at 9a2d5ea), the hold cells from run r13 (16f119b), the
 (66e8ede). Figures that rest on the register files' typical-only views are
 estimates.
 
-| Target | Specification | Head (r19, signed off, not released) | Release 1.2 (r17, signed off) | Release 1.1 (r15, signed off) |
+| Target | Specification | Head (r20, signed off open, not released) | Release 1.2 (r17, signed off) | Release 1.1 (r15, signed off) |
 |---|---|---|---|---|
-| Core clock, `pws` | 900 MHz (1.111 ns), setup at SS not negative | +6.8 ps at SS, +194.7 at TT, +279.6 at FF; shift +4.80 ns | +6.0 ps at SS, +180.5 at TT, +266.6 at FF; shift +4.72 ns | 1.0: +0.071 ps at SS (r12) |
-| Setup, `pws_leakage` | at least +10 ps at SS, func | +12.4 ps at SS, +195.1 at TT, +280.0 at FF | +12.1 ps at SS, +181.1 at TT, +266.2 at FF | +12.2 ps |
-| Hold, every corner and mode | `pws` not negative; `pws_leakage` at least +5 ps | `pws` +18.0 ps at SS, +10.9 at TT, +5.8 at FF; `pws_leakage` +35.7, +21.5, +12.9 ps (both modes) | `pws` +12.7 ps at SS, +9.2 at TT, +4.6 at FF; `pws_leakage` +32.6, +19.7, +12.5 ps (both modes) | +25.7, +15.4, +9.9 ps |
-| Hold-repair cells, final `pws` | at most 4,546 | 2,721 (2,719 HB4xp67, 2 BUFx2; own census) | 2,940 (2,937 HB4xp67, 3 BUFx2; own census) | 9,092 BUFx2 (r13) |
-| Hold-repair area | at most 331 um2 | 277.65 um2 (own census) | 300.0 um2 (own census) | 662.8 um2 (r13) |
-| Placed standard cells | below 131,955 by at least the buffers removed | 124,618: 7,337 fewer for 6,371 fewer hold cells, met by 966 | 125,858: 6,097 fewer for 6,152 fewer hold cells, missed by 55 | 131,955 |
-| Standard-cell leakage at SS, workload | at most 1.837 mW | 0.661 mW (estimate) | 0.679 mW (estimate) | 0.688 mW |
-| Power at SS, workload, `pws_leakage` | below 209.7 mW | 208.97 mW (estimate) | 209.1 mW (estimate) | 209.7 mW (estimate) |
+| Core clock, `pws` | 900 MHz (1.111 ns), setup at SS not negative | +12.2 ps at SS, +193.2 at TT, +278.0 at FF; shift +4.80 ns | +6.0 ps at SS, +180.5 at TT, +266.6 at FF; shift +4.72 ns | 1.0: +0.071 ps at SS (r12) |
+| Setup, `pws_leakage` | at least +10 ps at SS, func | +12.2 ps at SS, +194.6 at TT, +278.9 at FF | +12.1 ps at SS, +181.1 at TT, +266.2 at FF | +12.2 ps |
+| Hold, every corner and mode | `pws` not negative; `pws_leakage` at least +5 ps | `pws` +14.2 ps at SS, +12.8 at TT, +2.0 at FF; `pws_leakage` +36.0, +22.5, +13.5 ps (both modes); register-file checks derated | `pws` +12.7 ps at SS, +9.2 at TT, +4.6 at FF; `pws_leakage` +32.6, +19.7, +12.5 ps (both modes) | +25.7, +15.4, +9.9 ps |
+| Hold-repair cells, final `pws` | at most 4,546 | 2,942 (2,940 HB4xp67, 2 BUFx2; own census) | 2,940 (2,937 HB4xp67, 3 BUFx2; own census) | 9,092 BUFx2 (r13) |
+| Hold-repair area | at most 331 um2 | 300.20 um2 (own census) | 300.0 um2 (own census) | 662.8 um2 (r13) |
+| Placed standard cells | below 131,955 by at least the buffers removed | 124,832: 7,123 fewer for 6,150 fewer hold cells, met by 973 | 125,858: 6,097 fewer for 6,152 fewer hold cells, missed by 55 | 131,955 |
+| Standard-cell leakage at SS, workload | at most 1.837 mW | 0.680 mW (estimate) | 0.679 mW (estimate) | 0.688 mW |
+| Power at SS, workload, `pws_leakage` | below 209.7 mW | 206.16 mW on the workload with lines drawn at random (estimate) | 209.1 mW (estimate) | 209.7 mW (estimate) |
 | Slew and capacitance | Liberty limits | 0 pins over on both levels | 0 pins over on both levels | 0 pins over |
-| Threshold flavours | SLVT at most 35% | `pws` 20.0%; `pws_leakage` SLVT 2.6%, LVT 8.4%, RVT 89.1% (own check) | `pws` 19.8%; `pws_leakage` SLVT 2.8%, LVT 8.5%, RVT 88.7% (own check) | SLVT 2.6% |
-| Static IR drop | within 3%; `pws_leakage` no worse than 2.52% | 2.5189% (15.9 mV) on `pws`, 2.5186% on `pws_leakage` (estimate) | 2.519% (15.9 mV) on both levels (estimate) | 2.519% |
-| Clock slew and port skew | 60 ps at TT; port registers within 5% or 30 ps | 37.0 ps at TT; port skew 38.9 ps (limit 55.6) at SS | 45.0 ps at TT; port skew 35.3 ps (limit 55.6) at SS | 53.5 ps; 38.1 ps |
-| Routing | M2 to M7, reserved M7 tracks free | 0 violations, 953,181 um, 1,468,946 vias; DRC and LVS pass; reserved tracks free (own check) | 0 violations, opens or shorts, 963,900 um, 1,479,460 vias; DRC and LVS pass; reserved tracks free (own check) | 956,527 um |
-| Router peak memory | below 40 GB without swap | 36.6 GB, no page swapped (run record r19) | 46.0 GB, missed (run record r17) | 47.4 GB (r14) |
-| Repeatable build | equal databases from two empty folders | equal byte for byte through the tree, equal guides after global route (run record r19); detailed routing not compared | equal byte for byte through the tree, equal DEF and guides after global route (run record r17); detailed routing not compared | not repeatable |
+| Threshold flavours | SLVT at most 35% | `pws` 20.0%; `pws_leakage` SLVT 2.65%, LVT 8.3%, RVT 89.0% (own check) | `pws` 19.8%; `pws_leakage` SLVT 2.8%, LVT 8.5%, RVT 88.7% (own check) | SLVT 2.6% |
+| Static IR drop | within 3%; `pws_leakage` no worse than 2.52% | 2.5183% (15.9 mV) on `pws`, 2.5179% on `pws_leakage` (estimate) | 2.519% (15.9 mV) on both levels (estimate) | 2.519% |
+| Clock slew and port skew | 60 ps at TT; port registers within 5% or 30 ps | 37.5 ps at TT; port skew 39.4 ps (limit 55.6) at SS | 45.0 ps at TT; port skew 35.3 ps (limit 55.6) at SS | 53.5 ps; 38.1 ps |
+| Routing | M2 to M7, reserved M7 tracks free | 0 violations, 954,216 um, 1,471,276 vias; DRC and LVS pass; reserved tracks free (own check) | 0 violations, opens or shorts, 963,900 um, 1,479,460 vias; DRC and LVS pass; reserved tracks free (own check) | 956,527 um |
+| Router peak memory | below 40 GB without swap | 37.5 GB, no page swapped (run record r20) | 46.0 GB, missed (run record r17) | 47.4 GB (r14) |
+| Repeatable build | equal databases from two empty folders | not compared in r20; r19 and its second build equal byte for byte through the tree and in the guides after global route (run record r19) | equal byte for byte through the tree, equal DEF and guides after global route (run record r17); detailed routing not compared | not repeatable |
 | Scan | 16 chains, shift at 100 MHz | 16 chains of 1,176 or 1,177 elements, one lockup latch; passes on both levels | 16 chains of 1,176 or 1,177 elements, one lockup latch; the shift simulation passes on both levels | passes |
-| Sustained intake, evenly hashed | at least 5 requests a cycle | 5.657 (same RTL) | 5.657 (same RTL) | 5.657 |
-| Utilization at the start | 48%, outline 1.2:1 | 47.97%; 51.87% at the end | 47.97%, 241.866 x 201.690 um; 51.94% at the end | 52.69% at the end |
-| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS for both levels with `--record`, not with `--release` | SIGNOFF PASS for both levels | SIGNOFF PASS for both levels |
+| Sustained intake, evenly hashed (lines drawn at random, 12 in use) | at least 5 requests a cycle | 4.892, missed (`tb/pending`) | 4.892 (same RTL; 5.657 with banks dealt evenly) | 4.892 (same RTL; 5.657 with banks dealt evenly) |
+| Size as placed | about 49,000 standard cells and 24 macros (requirements) | not met: 124,832 placed and 114,135 synthesized (r20), and 24 macros; the plan's size is corrected in the specification to the synthesized count, as the function is neither padded nor cut | 125,858 placed (r17) | 131,955 placed |
+| Utilization at the start | 48%, outline 1.2:1 | 47.97%; 51.92% at the end | 47.97%, 241.866 x 201.690 um; 51.94% at the end | 52.69% at the end |
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF OPEN for both levels with `--record`: the intake goal, listed in `tb/pending` | SIGNOFF PASS for both levels | SIGNOFF PASS for both levels |
 
 ## Closed and open
 
@@ -71,12 +80,24 @@ through the clock trees, the slew repair by threshold swaps after routing,
 the swap stage's correction for output ports, and the release in one command
 (`make release`).
 
-Open (listed in `tb/pending` where they are targets: cell count, router memory, repeatable build):
+Open (listed in `tb/pending` where they are targets: intake, cell count, router memory, repeatable build):
 
+- Sustained intake misses the specification's 5.0 on an evenly hashed
+  workload whose lines are drawn at random: 4.892 requests a cycle (run r20).
+  About 1.3 banks a cycle have no request waiting at any slice, while about
+  three of the eight six-entry ingress queues are full of requests for busier
+  banks, and each completed walk takes its bank's pipeline slot for the
+  close. The block has not been changed for it. The workload run passes and
+  prints the figure, and the sign-off's goal on that figure fails, since a
+  failing run would stop the coverage, mutant and gate-level runs and the
+  power figure.
+- The register files' setup and hold checks take the 10% derate from run r20
+  on. Releases 1.0 to 1.2 were signed off without it, and their margin under
+  it was not measured.
 - Release 1.2 (r17) misses the cell count by 55 and the router memory by
-  6 GB. The head meets both in run r19: 124,618 placed cells, 966 under the
-  target, and a router peak of 36.6 GB with no page swapped, after the rail
-  vias were cut at a quarter of their former count (run record r19). Removing
+  6 GB. The head meets both in run r20: 124,832 placed cells, 973 under the
+  target, and a router peak of 37.5 GB with no page swapped, after the rail
+  vias were cut at a quarter of their former count (run records r19 and r20). Removing
   every synthesis buffer instead (run r18) gave 120,522 cells, but repair
   then chained a fan-out net of the AXI registers through six load buffers
   and one crossing missed setup by 8.5 ps. The rows stay in `tb/pending`
@@ -85,7 +106,7 @@ Open (listed in `tb/pending` where they are targets: cell count, router memory, 
   route guides. Their global-route databases differ in pin-access data that
   the tool recomputes a varying number of times during the repairs and that
   the router computes anew. Detailed routing of two builds was not compared,
-  so router figures may move between builds. Run record r19 gives the
+  so router figures may move between builds. Run record r20 gives the
   checksums of its routed databases for the next build.
 - The swap stage now reports its port figures. At the worst output port of
   `pws_leakage` it reads setup at SS 3.7 ps above the sign-off's +137.6 ps
@@ -110,7 +131,7 @@ The project needs the installed tools `signoff` (the project's sign-off),
 OpenROAD with ORFS in `$FLOW_HOME`, KLayout, Yosys, Verilator, Icarus
 Verilog, SBY for `make survivors`, tclsh, GNU time (`/usr/bin/time`, Debian
 package time) for the router's memory record and, for `make model`, the
-Debian package rumur. The detailed router peaks at about 37 GB (run r19), so
+Debian package rumur. The detailed router peaks at about 37.5 GB (run r20), so
 `flow/scripts/memory_guard.sh` checks before it that memory and swap reach
 44 GiB and, run as root, adds a swap file for the difference.
 
@@ -118,7 +139,7 @@ Debian package rumur. The detailed router peaks at about 37 GB (run r19), so
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | the function checks of the sign-off (`--only lock,design,bench,coverage,mutants`), the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and the four-state run |
-| `make release` | the release in one command: both levels from the committed files to GDS, `signoff run --release` on each, the hand-off views of `pws_leakage` with their read-back, the own checks, scan and four-state runs and the hold-buffer census of both levels (about 4 h; run r17 took 3 h 59 min) |
+| `make release` | the release in one command: both levels from the committed files to GDS, `signoff run --release` on each, the hand-off views of `pws_leakage` with their read-back, the own checks, scan and four-state runs and the hold-buffer census of both levels (about 4 h; run r17 took 3 h 59 min); while the intake goal is open, its sign-off cannot pass |
 | `make record` | renews the figures of both levels in `runs/signoff.csv`, one `signoff run --record` after the other |
 | `make signoff` | as `make release` with the ordinary sign-off runs (with `SIGNOFF_FLAGS=--record` the two run one after the other; run r19 took 4 h 39 min) |
 | `make place`, `make cts`, `make route`, `make final`, `make leakage` | the flow up to each stage: placement, clock trees, routing, the `pws` GDS, the `pws_leakage` GDS |
@@ -130,8 +151,7 @@ Debian package rumur. The detailed router peaks at about 37 GB (run r19), so
 Each stage writes a database under `build/flow/` and runs again only when the
 content of its inputs changes. Release 1.2 builds from commit 592229d, and
 releases 1.0 and 1.1 from commit 9a2d5ea. The head's stage inputs are
-those of run r19 apart from the swap stage's report, and the changed stage
-gave r19's swap list on r19's database. Open items stand in `tb/pending`.
+those of run r20. Open items stand in `tb/pending`.
 The folders hold the RTL (`rtl/`),
 the testbench, models and own simulations (`tb/`), the Murphi models
 (`model/`), the flow with its constraints and own checks (`flow/`), the
