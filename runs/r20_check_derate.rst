@@ -164,3 +164,10 @@ inputs: ``global_route.odb`` 9b304bb6f781221db93d2ada30823284,
 6a63c5d8df0baabf278faa64b1964adc, ``leakage/6_final.odb``
 215793ef1770217e6b235bc484788112. No second build was made, so two builds
 were not compared in this run.
+
+Pictures
+--------
+
+``make picture`` and ``make routed-picture`` in r20's build folder wrote
+``runs/placed.png`` (the placed database, by unit) and ``runs/routed.png``
+(the metal layers of the ``pws`` GDS).

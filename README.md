@@ -8,7 +8,7 @@ member of its group. It is one flat ASAP7 block clocked at 900 MHz, with 24
 SRAM macros (16 `fakeregfile_64x64` grouping-table ways and 8
 `fakeregfile_128x64` walk queues). The chip carries two copies.
 
-![Placed block of release 1.2 (run r17), coloured by unit: ingress (blue, north), allocator (orange), request crossbar (green), banks (purple), completion crossbar (pink), selector (red), walker interface (brown), AXI registers (grey, west), counters (olive), port buffers and top-level cells (cyan); the 24 register files are outlined](runs/placed.png)
+![Placed block of the head (run r20), coloured by unit: ingress (blue, north), allocator (orange), request crossbar (green), banks (purple), completion crossbar (pink), selector (red), walker interface (brown), AXI registers (grey, west), counters (olive), port buffers and top-level cells (cyan); the 24 register files are outlined](runs/placed.png)
 
 Release 1.2 is a new implementation of `pws` from the same frozen RTL, with
 the hold repair taken to its causes, and release 1.1's leakage swaps rerun on
