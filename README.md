@@ -43,7 +43,7 @@ run r15 (sign-off at 9a2d5ea), the hold cells from run r13 (16f119b), the
 (66e8ede). Figures that rest on the register files' typical-only views are
 estimates.
 
-| Target | Specification | Head (r20, signed off open, not released) | Release 1.2 (r17, signed off) | Release 1.1 (r15, signed off) |
+| Target | Specification | Head (r20, SIGNOFF OPEN, not released) | Release 1.2 (r17, signed off) | Release 1.1 (r15, signed off) |
 |---|---|---|---|---|
 | Core clock, `pws` | 900 MHz (1.111 ns), setup at SS not negative | +12.2 ps at SS, +193.2 at TT, +278.0 at FF; shift +4.80 ns | +6.0 ps at SS, +180.5 at TT, +266.6 at FF; shift +4.72 ns | 1.0: +0.071 ps at SS (r12) |
 | Setup, `pws_leakage` | at least +10 ps at SS, func | +12.2 ps at SS, +194.6 at TT, +278.9 at FF | +12.1 ps at SS, +181.1 at TT, +266.2 at FF | +12.2 ps |
@@ -61,8 +61,8 @@ estimates.
 | Router peak memory | below 40 GB without swap | 37.5 GB, no page swapped (run record r20) | 46.0 GB, missed (run record r17) | 47.4 GB (r14) |
 | Repeatable build | equal databases from two empty folders | not compared in r20; r19 and its second build equal byte for byte through the tree and in the guides after global route (run record r19) | equal byte for byte through the tree, equal DEF and guides after global route (run record r17); detailed routing not compared | not repeatable |
 | Scan | 16 chains, shift at 100 MHz | 16 chains of 1,176 or 1,177 elements, one lockup latch; passes on both levels | 16 chains of 1,176 or 1,177 elements, one lockup latch; the shift simulation passes on both levels | passes |
-| Sustained intake, evenly hashed (lines drawn at random, 12 in use) | at least 5 requests a cycle | 4.892, missed (`tb/pending`) | 4.892 (same RTL; 5.657 with banks dealt evenly) | 4.892 (same RTL; 5.657 with banks dealt evenly) |
-| Size as placed | about 49,000 standard cells and 24 macros (requirements) | not met: 124,832 placed and 114,135 synthesized (r20), and 24 macros; the plan's size is corrected in the specification to the synthesized count, as the function is neither padded nor cut | 125,858 placed (r17) | 131,955 placed |
+| Sustained intake, evenly hashed (lines drawn at random, 12 in use) | at least 5 requests a cycle | 4.892, missed (`tb/pending`) | 4.892 (the bench of c56c795 in run r20, on the same frozen RTL); r17 gave 5.657 with banks dealt evenly | 4.892 (the same bench and RTL, run r20); r15 gave 5.657 with banks dealt evenly |
+| Size as placed | about 49,000 standard cells and 24 macros (requirements) | not met: 124,832 placed and 114,135 synthesized (r20), and 24 macros; the plan's size is corrected in the specification to the synthesized count, as the function is neither padded nor cut | 125,858 placed (r17) | 131,955 placed (release 1.0, run r12) |
 | Utilization at the start | 48%, outline 1.2:1 | 47.97%; 51.92% at the end | 47.97%, 241.866 x 201.690 um; 51.94% at the end | 52.69% at the end |
 | Sign-off | SIGNOFF PASS with `--release` | SIGNOFF OPEN for both levels with `--record`: the intake goal, listed in `tb/pending` | SIGNOFF PASS for both levels | SIGNOFF PASS for both levels |
 
@@ -80,7 +80,7 @@ through the clock trees, the slew repair by threshold swaps after routing,
 the swap stage's correction for output ports, and the release in one command
 (`make release`).
 
-Open (listed in `tb/pending` where they are targets: intake, cell count, router memory, repeatable build):
+Open (each listed in `tb/pending`: intake, cell count, router memory, repeatable build, the releases' check derate, the swap stage's pin slacks, the timing models):
 
 - Sustained intake misses the specification's 5.0 on an evenly hashed
   workload whose lines are drawn at random: 4.892 requests a cycle (run r20).
